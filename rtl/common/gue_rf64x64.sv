@@ -1,0 +1,25 @@
+// Register file of 64 words by 64 bits with one read and one bit-masked write port.
+module gue_rf64x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [5:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [5:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask
+);
+
+  fakeregfile_64x64 u_mem (
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  (wr_mask)
+  );
+
+endmodule
