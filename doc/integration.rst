@@ -1,0 +1,170 @@
+Integration notes
+=================
+
+Luffa-GUE is delivered as the hardened top ``gue_top``, which holds four
+placed instances of the hardened lane ``gue_lane``. The chip places one
+engine in each compute tile. The ports and their behaviour are specified in
+*Interface of Luffa-GUE*, and the sizes, floorplan and budgets are derived
+in *Luffa-GUE implementation plan*. Figures given here as planned or
+estimated are replaced by measured ones as the runs are made.
+
+Views
+-----
+
+Each view is built for both levels, in the frozen state and in the state
+after the kit update ECO. The chip takes the ECO'd views, which match the
+updated kit, and the hand-off also holds the ECO script. ``make signoff``
+rebuilds every level from a clean checkout and runs the sign-off.
+
+=================== ========================= ==============================
+View                Content                   Make target
+=================== ========================= ==============================
+GDS                 layout, lane and top      to be provided by the flow
+LEF                 abstract with pins, M7    to be provided by the flow
+                    stripes and blockages
+Liberty             timing model at SS and FF to be provided by the flow
+Netlist             Verilog, after routing    to be provided by the flow
+SPEF                extracted parasitics      to be provided by the flow
+SDC                 ``func`` and ``shift``    to be provided by the flow
+=================== ========================= ==============================
+
+The macros have typical-only views. Their arcs carry a 10% derate, and
+any timing figure that passes through a macro remains an estimate.
+
+Clocks
+------
+
+============ ========= ============================ =============
+Clock        Frequency Source                       Pin
+============ ========= ============================ =============
+``core_clk`` 850 MHz   chip core clock              south, middle
+``fab_clk``  700 MHz   fabric clock, asynchronous   south, middle
+Shift        100 MHz   tester clock on both pins    as above
+============ ========= ============================ =============
+
+The two functional clocks are asynchronous, and each crossing between them
+is synchronized inside the block. The chip times no path between them.
+The block's clock insertion delay at its port registers is part of its
+Liberty model.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low. They may be asserted at
+any time without a clock and released in any relation to the clocks, since
+each is released through a synchronizer in its domain. Each must be held
+low for at least four ``fab_clk`` periods with both clocks running, alone or
+together (*Interface of Luffa-GUE*, "Resets").
+
+After a core reset, ``ing_ready`` rises at most 140 ``core_clk`` cycles
+after ``core_rst_n`` rises, and the fabric port opens at most 8 ``fab_clk``
+cycles after that. After a fabric reset alone, the core side keeps running.
+The chip should wait for the ready outputs rather than count cycles.
+
+Software rules
+--------------
+
+The driver software must follow these rules, which come from the ordering
+given in *Interface of Luffa-GUE*, "Configuration packets" and "Fabric
+accesses":
+
+- A configuration packet is a fence. A change of ``OP`` or ``VERTEX_BASE``
+  applies to the updates after the packet.
+- Fences do not wait for the fabric port. Collect the response of every
+  load before sending updates that must follow the loads.
+- Start a drain phase after the reply of a fence that follows the updates.
+- A held ``egr_ready`` loses nothing but stops ingress once the buffers are
+  full, so the egress consumer must not wait for ingress to make progress.
+- Updates to one line are serialized. A chain of updates to one vertex
+  moves at about one update per six cycles (estimate), so software should
+  combine updates to a hot vertex where it can.
+
+Floorplan and pins
+------------------
+
+The top is planned at about 246 x 216 um, with the lanes in a 2 x 2 block
+over a 50 um band along the south edge. The block routes on M1 to M7, and
+M8 and M9 carry its power mesh. The chip routes no signal over the block on
+M8 or M9.
+
+======================================= ======
+Ports                                   Edge
+======================================= ======
+``ing_*``                               west
+``egr_*``                               east
+``fab_*``, ``fab_clk``, ``fab_rst_n``   south
+``core_clk``, ``core_rst_n``            south
+``scan_*``, ``test_mode``               south
+======================================= ======
+
+The M7 reservation
+~~~~~~~~~~~~~~~~~~
+
+One third of the M7 tracks are left to the tile network's feedthroughs, in
+evenly spaced stripes over the whole outline (planned as 2 um stripes on a
+6 um pitch). The block places no metal in them, and the LEF shows them as
+free of obstruction. The chip must route its feedthroughs inside the
+stripes only, because the other two thirds carry the block's buses and
+power vias.
+
+Power and IR drop
+-----------------
+
+The power pins are the M9 straps of VDD and VSS. Power enters from
+flip-chip bumps on one 40 um grid for each rail, with the VDD and VSS grids
+offset by 20 um, and each 16 um pad sits over straps of its rail. The chip
+must place the block so that its M9 straps lie under the bump columns of
+their rail. The block draws about 60 mW (estimate, to be replaced by the
+workload's activity).
+
+The specification's 3% static drop per rail is spent inside the block,
+from bump to cell: 0.8% in the lane and 2.2% in the top, because the two
+drops add. The chip must hold the supply at the bumps, and any drop in the
+package or above the bumps comes from the chip's budget.
+
+Scan
+----
+
+The block has eight scan chains at the ports ``scan_in[7:0]`` and
+``scan_out[7:0]``. Chain k runs through the top's own segment k and then
+lane chain k of lanes 0 to 3. A chain holds about 3,100 flip-flops
+(estimate). Shift runs at 100 MHz on both clocks with ``test_mode`` and
+``scan_en`` high. Each chain starts and ends in the ``core_clk`` domain.
+The chip joins the chains at these ports, in parallel or end to end, and
+places a lockup latch where it joins chains on different clock trees.
+
+Port timing
+-----------
+
+The port lists are in *Interface of Luffa-GUE*. The budgets below are the
+sign-off's external delays, at SS, with a BUFx4 driver on every input and
+4 fF on every output.
+
+==================== ======== =========== ============
+Ports                Clock    Input delay Output delay
+==================== ======== =========== ============
+``ing_*``, ``egr_*`` core_clk 470 ps      590 ps
+``fab_*``            fab_clk  640 ps      640 ps
+Other ports, func    core_clk 470 ps      590 ps
+All ports, shift     both     2.0 ns      2.0 ns
+==================== ======== =========== ============
+
+So ``ing_ready`` leaves with the egress budget and ``egr_ready`` arrives
+with the ingress budget. The minimum input delay is zero, and the block
+repairs hold at FF against it.
+
+Known risks
+-----------
+
+- The replay loop in the lane (wake-up match, oldest-first select and the
+  80-bit entry mux in one cycle) is the hardest path, and it sets whether
+  the lane closes at 850 MHz at SS. It is built and timed first.
+- The crossbar buses to the north lanes cross the south lanes on the two
+  thirds of M7 left to the block. The track count fits by estimate, but the
+  stripes split the buses into narrow groups.
+- Five macros in each small lane crowd its pins and channels. If the
+  channels overflow, the lane outline grows, and the top's outline with
+  it.
+- The changed-ID credits between lane and top sustain one ID per lane per
+  cycle only with a four-cycle loop. A longer loop would lower the
+  throughput of workloads whose updates change their values.
