@@ -268,7 +268,7 @@ Resets
 
 Both resets are asserted asynchronously and released through synchronizers
 of their own domain. Each must be held low for at least 4 periods of
-``fab_clk`` (5.8 ns) with both clocks running, alone or together.
+``fab_clk`` (5.71 ns) with both clocks running, alone or together.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -345,7 +345,7 @@ ret_seq[11:0]       out   Sequence number of the retired update
 chg_valid           out   Changed vertex
 chg_index[11:0]     out   Its local index
 chg_credit          in    One pulse for each entry freed in the top's
-                          four-entry buffer for this lane
+                          eight-entry buffer for this lane
 cfg_op[1:0]         in    Operation, static while updates are in flight
 sts_stale           out   Pulse for each update that enters the queue
 sts_idle            out   No update or access in the lane, and its

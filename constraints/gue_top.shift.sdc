@@ -1,0 +1,95 @@
+# CLOCKS
+# The tester drives both clocks in phase while shifting, so the two are timed
+# together and the lockup latches between the core and fabric segments are
+# checked. Functional crossings keep their bounds below.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
+
+# TEST PINS
+# scan shift on
+set_case_analysis 1 [get_ports scan_en]
+# reset synchronizers bypassed and clock gates open
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The retire-bitmap and spill macros have only a typical view, so they carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# INGRESS AND EGRESS ON CORE_CLK
+set core [at_mean_arrival core_clk]
+
+set core_inputs [get_ports {ing_valid ing_type ing_mask[*] ing_data[*] egr_ready}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+
+set core_outputs [get_ports {ing_ready egr_valid egr_type egr_mask[*] egr_data[*]}]
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# SCAN PORTS ON CORE_CLK
+set_input_delay {*}$core -max 2000 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
+
+set_output_delay {*}$core -max 2000 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# FABRIC PORT ON FAB_CLK
+set fab [at_mean_arrival fab_clk]
+
+set fab_inputs [get_ports {fab_req_valid fab_req_load fab_req_group[*] fab_req_data[*] fab_rsp_ready}]
+set_input_delay {*}$fab -max 2000 $fab_inputs
+set_input_delay {*}$fab -min 0 $fab_inputs
+
+set fab_outputs [get_ports {fab_req_ready fab_rsp_valid fab_rsp_load fab_rsp_data[*]}]
+set_output_delay {*}$fab -max 2000 $fab_outputs
+set_output_delay {*}$fab -min 0 $fab_outputs
+
+# RESET INPUTS
+# Both resets are asserted asynchronously and released through a reset
+# synchronizer, so they carry no clock. The bound of one core period covers
+# their recovery checks, the status flags and, in test mode, the bypass.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# asynchronous reset pins: no hold or removal relation to either clock
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+
+# CROSSINGS FROM CORE_CLK TO FAB_CLK
+# Gray pointers, the link flag and the core reset-status flag into two-flop
+# synchronizers. One core period keeps the skew between the bits of a pointer
+# below one fabric period.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_fab_port.u_link_sync.meta*/D u_fab_port.u_pointer_sync.meta*/D}]
+# synchronizer first stages: no hold relation between the clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_fab_port.u_link_sync.meta*/D u_fab_port.u_pointer_sync.meta*/D}]
+
+# Response FIFO words are read only after their write pointer has passed a
+# synchronizer, at least two fabric edges after the write, so one core period
+# on the word path keeps the read clean.
+set_max_delay 1176 -ignore_clock_latency -from [get_cells rsp_storage*] -to [get_clocks fab_clk]
+# response FIFO words: held stable while read
+set_false_path -hold -from [get_cells rsp_storage*] -to [get_clocks fab_clk]
+
+# CROSSINGS FROM FAB_CLK TO CORE_CLK
+# Gray pointers, the link flag and the synchronized fabric reset into
+# two-flop synchronizers, bounded as above.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins {u_fab_access.u_link_sync.meta*/D u_fab_access.u_pointer_sync.meta*/D}]
+# synchronizer first stages: no hold relation between the clocks
+set_false_path -hold -from [get_clocks fab_clk] -to [get_pins {u_fab_access.u_link_sync.meta*/D u_fab_access.u_pointer_sync.meta*/D}]
+
+# Request FIFO words are read only after their write pointer has passed a
+# synchronizer, at least two core edges after the write.
+set_max_delay 1176 -ignore_clock_latency -from [get_cells req_storage*] -to [get_clocks core_clk]
+# request FIFO words: held stable while read
+set_false_path -hold -from [get_cells req_storage*] -to [get_clocks core_clk]

@@ -1,0 +1,24 @@
+{
+  "top": "gue_top",
+  "files": ["rtl/common/*.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "fab_clk", "period_ns": 1.428, "target_ns": 1.428}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gue_tb",
+    "files": ["tb/gue_ref_pkg.sv", "tb/gue_ref_model.sv", "tb/gue_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/gue_ref_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "gue_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/gue_top.func.sdc"]},
+  "goal": {"figure": "bench_updates_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
