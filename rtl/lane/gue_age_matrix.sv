@@ -1,6 +1,6 @@
 // Age matrix that grants the oldest requesting entry of a queue.
 module gue_age_matrix #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 32
 ) (
   input  logic             clk,
   input  logic             enq_valid,

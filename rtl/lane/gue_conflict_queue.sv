@@ -1,6 +1,6 @@
 // Conflict queue holding stale updates until their predecessor retires.
 module gue_conflict_queue #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,14 +21,18 @@ module gue_conflict_queue #(
   input  logic [11:0] wake_seq,
   input  logic [8:0]  wake_line,
 
-  // liveness lookup from S2
+  // liveness lookup, line from S1 and number from S2
+  input  logic        look_next,
   input  logic [8:0]  look_line,
+  input  logic        look_enq,
   input  logic [11:0] look_seq,
   output logic        look_hit,
 
-  // access hold lookup from S0
+  // access hold lookup for the next cycle, present head and head after a pop
   input  logic [8:0]  access_line,
+  input  logic [8:0]  access_next_line,
   output logic        access_hit,
+  output logic        access_next_hit,
 
   // replay
   output logic        select_now,
@@ -49,8 +53,10 @@ module gue_conflict_queue #(
   logic [DEPTH-1:0] wake_next;
   logic [DEPTH-1:0] request;
   logic [DEPTH-1:0] grant;
+  logic [DEPTH-1:0] look_line_equal;
   logic [DEPTH-1:0] look_match;
   logic [DEPTH-1:0] access_match;
+  logic [DEPTH-1:0] access_next_match;
 
   logic [11:0] entry_index [DEPTH];
   logic [31:0] entry_value [DEPTH];
@@ -112,10 +118,35 @@ module gue_conflict_queue #(
     assign line_equal = entry_index[i][11:3] == wake_line;
     assign wake_next[i] = wake_valid & valid[i] & ~ready[i] & pred_equal & line_equal;
     assign request[i] = valid[i] & ~selected[i] & (ready[i] | wake[i]);
-    assign look_match[i] = valid[i] & (entry_index[i][11:3] == look_line) & (entry_seq[i] == look_seq);
+    assign look_match[i] = valid[i] & look_line_equal[i] & (entry_seq[i] == look_seq);
     assign access_match[i] = valid[i] & (entry_index[i][11:3] == access_line);
+    assign access_next_match[i] = valid[i] & (entry_index[i][11:3] == access_next_line);
   end
 
+  // LIVENESS LINE COMPARE
+  // The lines are compared one cycle ahead against the fresh update in S1, so
+  // that only the number compare follows the tag read. An entry written at the
+  // same edge takes the line compare of the update in S2.
+  logic look_clk;
+
+  gue_icg u_icg_look (
+    .clk         (clk),
+    .enable      (look_next),
+    .test_enable (test_enable),
+    .gated_clk   (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (load_valid && free_onehot[i]) begin
+        look_line_equal[i] <= look_enq;
+      end else begin
+        look_line_equal[i] <= entry_index[i][11:3] == look_line;
+      end
+    end
+  end
+
+  // AGE ORDER
   // The free entry is made the youngest whenever a payload is written into it.
   // A free entry never requests, so this is safe and keeps the stale decision
   // off the order bits.
@@ -132,6 +163,7 @@ module gue_conflict_queue #(
   assign select_now = |request;
   assign look_hit = |look_match;
   assign access_hit = |access_match;
+  assign access_next_hit = |access_next_match;
   assign empty = ~(|valid);
 
   // FLAGS

@@ -1,6 +1,6 @@
 // Lane partition that applies the updates of one quarter of the vertex slice.
 module gue_lane #(
-  parameter int CQ_DEPTH = 24
+  parameter int CQ_DEPTH = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -41,7 +41,10 @@ module gue_lane #(
   localparam int CHG_DEPTH = CQ_DEPTH + 16;
   localparam int UPD_DEPTH = 8;
   localparam int ACC_DEPTH = 4;
-  localparam int CHG_CREDITS = 4;
+  localparam int CHG_CREDITS = 8;
+  localparam int FREE_WIDTH = $clog2(CQ_DEPTH + 1);
+  localparam int RESERVED_WIDTH = $clog2(CHG_DEPTH + 1);
+  localparam int CREDIT_WIDTH = $clog2(CHG_CREDITS + 1);
 
   logic clk;
   logic test_enable;
@@ -142,6 +145,8 @@ module gue_lane #(
   logic        acc_head_load;
   logic [9:0]  acc_head_group;
   logic [31:0] acc_head_data;
+  logic [42:0] acc_next;
+  logic        acc_head_change;
   logic        fresh_issue;
   logic        acc_issue;
 
@@ -156,6 +161,8 @@ module gue_lane #(
     .push_data   ({in_upd_index, in_upd_value, in_upd_seq}),
     .pop         (fresh_issue),
     .head_data   ({upd_head_index, upd_head_value, upd_head_seq}),
+    .next_data   (),
+    .head_load   (),
     .empty       (upd_empty)
   );
 
@@ -170,6 +177,8 @@ module gue_lane #(
     .push_data   ({in_acc_load, in_acc_group, in_acc_data}),
     .pop         (acc_issue),
     .head_data   ({acc_head_load, acc_head_group, acc_head_data}),
+    .next_data   (acc_next),
+    .head_load   (acc_head_change),
     .empty       (acc_empty)
   );
 
@@ -181,9 +190,12 @@ module gue_lane #(
   logic        s1_fresh;
   logic        s1_load;
   logic        s1_drain;
-  logic [11:0] s1_index;
+  logic        s1_access;
+  logic [11:0] s1_index;      // fresh update
   logic [31:0] s1_value;
   logic [11:0] s1_seq;
+  logic [9:0]  s1_group;      // access
+  logic [31:0] s1_data;
 
   logic        s2_fresh;
   logic        s2_replay;
@@ -207,11 +219,12 @@ module gue_lane #(
   logic [31:0] replay_value;
   logic [11:0] replay_seq;
   logic        cq_access_hit;
+  logic        cq_access_next_hit;
   logic        cq_look_hit;
   logic        cq_empty;
 
-  logic [5:0]  cq_free;
-  logic [5:0]  chg_reserved;
+  logic [FREE_WIDTH-1:0]     cq_free;
+  logic [RESERVED_WIDTH-1:0] chg_reserved;
   logic        stale;
 
   // ---------------------------------------------------------------------------
@@ -224,6 +237,7 @@ module gue_lane #(
   // S1 to S7 or waits at the head of the access buffer, so that access cannot
   // be starved by a stream of updates to its line.
   logic [8:0] acc_line;
+  logic [8:0] acc_next_line;
   logic [8:0] fresh_line;
   logic       acc_blocked;
   logic       fresh_blocked;
@@ -233,13 +247,14 @@ module gue_lane #(
   logic [7:1] access_on_fresh_line;
 
   assign acc_line = acc_head_group[9:1];
+  assign acc_next_line = acc_next[41:33];
   assign fresh_line = upd_head_index[11:3];
 
   assign update_on_acc_line[1] = s1_fresh & (s1_index[11:3] == acc_line);
   assign update_on_acc_line[2] = (s2_fresh | s2_replay) & (s2_index[11:3] == acc_line);
-  assign load_on_acc_line[1] = s1_load & (s1_index[11:3] == acc_line);
+  assign load_on_acc_line[1] = s1_load & (s1_group[9:1] == acc_line);
   assign load_on_acc_line[2] = s2_load & (s2_index[11:3] == acc_line);
-  assign access_on_fresh_line[1] = (s1_load | s1_drain) & (s1_index[11:3] == fresh_line);
+  assign access_on_fresh_line[1] = s1_access & (s1_group[9:1] == fresh_line);
   assign access_on_fresh_line[2] = (s2_load | s2_drain) & (s2_index[11:3] == fresh_line);
 
   for (genvar k = 3; k <= 7; k++) begin : g_hold
@@ -250,7 +265,25 @@ module gue_lane #(
     assign access_on_fresh_line[k] = (pipe_load[k] | pipe_drain[k]) & (pipe_index[k][11:3] == fresh_line);
   end
 
-  assign acc_blocked = (|update_on_acc_line) | (~acc_head_load & (|load_on_acc_line)) | cq_access_hit;
+  // QUEUE HOLD
+  // The queue compare for the access is registered, made one cycle ahead for
+  // both lines that the head can have then. It takes the valid entries and
+  // the update in S2, which by then is in S3 or in the queue. An entry freed
+  // at that edge is a replay, which holds the access from S2 on its own.
+  logic acc_head_changed;
+  logic acc_queue_hit;
+  logic acc_next_queue_hit;
+  logic acc_queue_held;
+
+  always_ff @(posedge clk) begin
+    acc_head_changed <= acc_head_change;
+    acc_queue_hit <= cq_access_hit | update_on_acc_line[2];
+    acc_next_queue_hit <= cq_access_next_hit | ((s2_fresh | s2_replay) & (s2_index[11:3] == acc_next_line));
+  end
+
+  assign acc_queue_held = acc_head_changed ? acc_next_queue_hit : acc_queue_hit;
+
+  assign acc_blocked = (|update_on_acc_line) | (~acc_head_load & (|load_on_acc_line)) | acc_queue_held;
   assign acc_wants = init_done & ~acc_empty & ~acc_blocked;
   assign acc_issue = acc_wants & ~replay_next;
 
@@ -261,12 +294,13 @@ module gue_lane #(
                      & ~acc_wants
                      & ~fresh_blocked
                      & (cq_free != '0)
-                     & (chg_reserved != 6'(CHG_DEPTH));
+                     & (chg_reserved != RESERVED_WIDTH'(CHG_DEPTH));
 
   // ---------------------------------------------------------------------------
   // S1 ISSUE
   // ---------------------------------------------------------------------------
-  logic s1_clk;
+  logic s1_update_clk;
+  logic s1_access_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,29 +314,49 @@ module gue_lane #(
     end
   end
 
-  // The S1 payload is loaded whenever a buffer has an entry, issued or not,
-  // to keep the S0 decision off the gate enable. The flags say if it is used.
-  gue_icg u_icg_s1 (
+  assign s1_access = s1_load | s1_drain;
+
+  // Each buffer head is copied into its own S1 payload whenever the buffer has
+  // an entry, issued or not, so the S0 decision reaches only the flags.
+  gue_icg u_icg_s1_update (
     .clk         (clk),
-    .enable      (init_done & (~upd_empty | ~acc_empty)),
+    .enable      (init_done & ~upd_empty),
     .test_enable (test_enable),
-    .gated_clk   (s1_clk)
+    .gated_clk   (s1_update_clk)
   );
 
-  always_ff @(posedge s1_clk) begin
-    s1_index <= acc_wants ? {acc_head_group, 2'b00} : upd_head_index;
-    s1_value <= acc_wants ? acc_head_data : upd_head_value;
+  always_ff @(posedge s1_update_clk) begin
+    s1_index <= upd_head_index;
+    s1_value <= upd_head_value;
     s1_seq <= upd_head_seq;
   end
 
+  gue_icg u_icg_s1_access (
+    .clk         (clk),
+    .enable      (init_done & ~acc_empty),
+    .test_enable (test_enable),
+    .gated_clk   (s1_access_clk)
+  );
+
+  always_ff @(posedge s1_access_clk) begin
+    s1_group <= acc_head_group;
+    s1_data <= acc_head_data;
+  end
+
   // S1 READS
-  // Replays read the line from their queue entry. Loads read nothing.
+  // Replays read the line from their queue entry. Loads read nothing. A
+  // replay never shares S1 with a fresh update or an access, so the read line
+  // is an AND-OR of the three.
+  logic [8:0]  s1_line;
   logic [8:0]  read_line;
   logic        read_vertex;
   logic [63:0] tag_rd_data;
   logic [63:0] bank_rd_data [4];
 
-  assign read_line = replay_valid ? replay_index[11:3] : s1_index[11:3];
+  assign s1_line = s1_index[11:3];
+  assign read_line = ({9{replay_valid}} & replay_index[11:3])
+                   | ({9{s1_fresh}} & s1_line)
+                   | ({9{s1_drain}} & s1_group[9:1]);
   assign read_vertex = replay_valid | s1_fresh | s1_drain;
 
   // ---------------------------------------------------------------------------
@@ -326,7 +380,7 @@ module gue_lane #(
 
   gue_icg u_icg_s2 (
     .clk         (clk),
-    .enable      (replay_valid | s1_fresh | s1_load | s1_drain),
+    .enable      (replay_valid | s1_fresh | s1_access),
     .test_enable (test_enable),
     .gated_clk   (s2_clk)
   );
@@ -340,8 +394,12 @@ module gue_lane #(
   end
 
   always_ff @(posedge s2_clk) begin
-    s2_index <= replay_valid ? replay_index : s1_index;
-    s2_value <= replay_valid ? replay_value : s1_value;
+    s2_index <= ({12{replay_valid}} & replay_index)
+              | ({12{s1_fresh}} & s1_index)
+              | ({12{s1_access}} & {s1_group, 2'b00});
+    s2_value <= ({32{replay_valid}} & replay_value)
+              | ({32{s1_fresh}} & s1_value)
+              | ({32{s1_access}} & s1_data);
     s2_seq <= replay_valid ? replay_seq : s1_seq;
   end
 
@@ -349,13 +407,14 @@ module gue_lane #(
   // The claim written in the previous cycle was not visible to this update's
   // read, so a claim of the same line replaces the tag from the array.
   logic [8:0]  s2_line;
+  logic        same_line;
   logic [15:0] tag_field;
-  logic        tag_valid;
   logic [11:0] tag_seq;
   logic [11:0] claim_seq;
   logic        claim_hit;
 
   assign s2_line = s2_index[11:3];
+  assign same_line = s2_line == s1_line;
   always_comb begin
     tag_field = '0;
     for (int b = 0; b < 4; b++) begin
@@ -363,7 +422,6 @@ module gue_lane #(
     end
   end
 
-  assign tag_valid = claim_hit | tag_field[15];
   assign tag_seq = claim_hit ? claim_seq : tag_field[11:0];
 
   // The line compare is made one cycle early against the update entering S2.
@@ -371,7 +429,7 @@ module gue_lane #(
     if (!rst_n) begin
       claim_hit <= 1'b0;
     end else begin
-      claim_hit <= s2_fresh & s1_fresh & (s2_line == s1_index[11:3]);
+      claim_hit <= s2_fresh & s1_fresh & same_line;
     end
   end
 
@@ -385,19 +443,34 @@ module gue_lane #(
   // The tag owner is pending if it is in S3 to S7 or in the queue, a replay in
   // S1 included. Only older updates sit there, and both number and line must
   // match, so a reused number can at most cause a false wait.
+  //
+  // A claim owner was in S2 one cycle ago, so it is now in S3 or in the queue
+  // and always pending. A claim hit thus makes the update stale on its own,
+  // and the number compares take the tag from the array. The line compares
+  // are registered one cycle early against the fresh update in S1.
+  logic [7:3] live_line;
   logic [7:3] live_stage;
   logic       enq_ready;
+  logic       enq_wake;
 
-  for (genvar k = 3; k <= 7; k++) begin : g_live
-    assign live_stage[k] = pipe_update[k] & (pipe_index[k][11:3] == s2_line) & (pipe_seq[k] == tag_seq);
+  always_ff @(posedge clk) begin
+    live_line[3] <= same_line;
+    for (int k = 4; k <= 7; k++) begin
+      live_line[k] <= pipe_index[k-1][11:3] == s1_line;
+    end
   end
 
-  assign stale = s2_fresh & tag_valid & ((|live_stage) | cq_look_hit);
+  for (genvar k = 3; k <= 7; k++) begin : g_live
+    assign live_stage[k] = pipe_update[k] & live_line[k] & (pipe_seq[k] == tag_field[11:0]);
+  end
+
+  assign stale = s2_fresh & (claim_hit | (tag_field[15] & ((|live_stage) | cq_look_hit)));
 
   // The queue matches the update in S5 against its entries. An owner in S6 or
   // S7 has already been matched, so the stale update enters ready, and an
   // owner in S5 is being matched now, so the entry comes with its wake.
-  assign enq_ready = live_stage[6] | live_stage[7];
+  assign enq_ready = ~claim_hit & (live_stage[6] | live_stage[7]);
+  assign enq_wake = ~claim_hit & live_stage[5];
 
   // STORED VALUE
   logic [63:0] stored_row;
@@ -422,31 +495,35 @@ module gue_lane #(
   gue_conflict_queue #(
     .DEPTH (CQ_DEPTH)
   ) u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_enable  (test_enable),
-    .load_valid   (s2_fresh),
-    .enq_valid    (stale),
-    .enq_ready    (enq_ready),
-    .enq_wake     (live_stage[5]),
-    .enq_index    (s2_index),
-    .enq_value    (s2_value),
-    .enq_seq      (s2_seq),
-    .enq_pred     (tag_seq),
-    .wake_valid   (pipe_update[5]),
-    .wake_seq     (pipe_seq[5]),
-    .wake_line    (wake_line),
-    .look_line    (s2_line),
-    .look_seq     (tag_seq),
-    .look_hit     (cq_look_hit),
-    .access_line  (acc_line),
-    .access_hit   (cq_access_hit),
-    .select_now   (replay_next),
-    .replay_valid (replay_valid),
-    .replay_index (replay_index),
-    .replay_value (replay_value),
-    .replay_seq   (replay_seq),
-    .empty        (cq_empty)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .load_valid       (s2_fresh),
+    .enq_valid        (stale),
+    .enq_ready        (enq_ready),
+    .enq_wake         (enq_wake),
+    .enq_index        (s2_index),
+    .enq_value        (s2_value),
+    .enq_seq          (s2_seq),
+    .enq_pred         (tag_seq),
+    .wake_valid       (pipe_update[5]),
+    .wake_seq         (pipe_seq[5]),
+    .wake_line        (wake_line),
+    .look_next        (s1_fresh),
+    .look_line        (s1_line),
+    .look_enq         (same_line),
+    .look_seq         (tag_field[11:0]),
+    .look_hit         (cq_look_hit),
+    .access_line      (acc_line),
+    .access_next_line (acc_next_line),
+    .access_hit       (cq_access_hit),
+    .access_next_hit  (cq_access_next_hit),
+    .select_now       (replay_next),
+    .replay_valid     (replay_valid),
+    .replay_index     (replay_index),
+    .replay_value     (replay_value),
+    .replay_seq       (replay_seq),
+    .empty            (cq_empty)
   );
 
   // ---------------------------------------------------------------------------
@@ -627,14 +704,13 @@ module gue_lane #(
   logic        chg_empty;
   logic [11:0] chg_head;
   logic        chg_pop;
-  logic [2:0]  chg_credits;
+  logic [CREDIT_WIDTH-1:0] chg_credits;
   logic        chg_push;
   logic        chg_release;
 
   assign chg_push = pipe_update[7] & pipe_changed[7];
   assign chg_release = pipe_update[7] & ~pipe_changed[7];
-  // A credit returned in this cycle is used at once, so four credits cover the
-  // round trip through the top's buffer at one ID per cycle.
+  // A credit returned in this cycle is used at once.
   assign chg_pop = ~chg_empty & ((chg_credits != '0) | in_chg_credit);
 
   gue_lane_fifo #(
@@ -648,6 +724,8 @@ module gue_lane #(
     .push_data   (pipe_index[7]),
     .pop         (chg_pop),
     .head_data   (chg_head),
+    .next_data   (),
+    .head_load   (),
     .empty       (chg_empty)
   );
 
@@ -667,21 +745,21 @@ module gue_lane #(
   end
 
   // Fresh issue is the late input, so it only selects between two sums.
-  logic [5:0] cq_free_base;
-  logic [5:0] chg_reserved_base;
+  logic [FREE_WIDTH-1:0]     cq_free_base;
+  logic [RESERVED_WIDTH-1:0] chg_reserved_base;
 
-  assign cq_free_base = cq_free + 6'(s3_fresh_applied) + 6'(replay_valid);
-  assign chg_reserved_base = chg_reserved - 6'(chg_release) - 6'(chg_pop);
+  assign cq_free_base = cq_free + FREE_WIDTH'(s3_fresh_applied) + FREE_WIDTH'(replay_valid);
+  assign chg_reserved_base = chg_reserved - RESERVED_WIDTH'(chg_release) - RESERVED_WIDTH'(chg_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cq_free <= 6'(CQ_DEPTH);
+      cq_free <= FREE_WIDTH'(CQ_DEPTH);
       chg_reserved <= '0;
-      chg_credits <= 3'(CHG_CREDITS);
+      chg_credits <= CREDIT_WIDTH'(CHG_CREDITS);
     end else begin
       cq_free <= fresh_issue ? cq_free_base - 1'b1 : cq_free_base;
       chg_reserved <= fresh_issue ? chg_reserved_base + 1'b1 : chg_reserved_base;
-      chg_credits <= chg_credits - 3'(chg_pop) + 3'(in_chg_credit);
+      chg_credits <= chg_credits - CREDIT_WIDTH'(chg_pop) + CREDIT_WIDTH'(in_chg_credit);
     end
   end
 
@@ -695,8 +773,7 @@ module gue_lane #(
                   & upd_empty
                   & acc_empty
                   & ~s1_fresh
-                  & ~s1_load
-                  & ~s1_drain
+                  & ~s1_access
                   & ~s2_fresh
                   & ~s2_replay
                   & ~s2_load
@@ -784,11 +861,19 @@ module gue_lane #(
     s2_collided <= read_collides;
   end
 
+  // The registered compares stand for the direct ones.
+  access_hold_covers: assert property (@(posedge clk) disable iff (!rst_n) acc_empty || !cq_access_hit || acc_queue_held);
+
+  for (genvar k = 3; k <= 7; k++) begin : g_live_check
+    live_line_exact: assert property (@(posedge clk) disable iff (!rst_n)
+      !(s2_fresh && pipe_update[k]) || (live_line[k] == (pipe_index[k][11:3] == s2_line)));
+  end
+
   collision_fresh: assert property (@(posedge clk) disable iff (!rst_n) !read_collides || s1_fresh);
   collision_stale: assert property (@(posedge clk) disable iff (!rst_n) !s2_collided || stale);
-  queue_credit: assert property (@(posedge clk) disable iff (!rst_n) cq_free <= 6'(CQ_DEPTH));
-  chg_reserve_limit: assert property (@(posedge clk) disable iff (!rst_n) chg_reserved <= 6'(CHG_DEPTH));
-  chg_credit_limit: assert property (@(posedge clk) disable iff (!rst_n) chg_credits <= 3'(CHG_CREDITS));
+  queue_credit: assert property (@(posedge clk) disable iff (!rst_n) cq_free <= FREE_WIDTH'(CQ_DEPTH));
+  chg_reserve_limit: assert property (@(posedge clk) disable iff (!rst_n) chg_reserved <= RESERVED_WIDTH'(CHG_DEPTH));
+  chg_credit_limit: assert property (@(posedge clk) disable iff (!rst_n) chg_credits <= CREDIT_WIDTH'(CHG_CREDITS));
   unit_in_step: assert property (@(posedge clk) disable iff (!rst_n) !(pipe_update[5] && !unit_valid));
 
 endmodule

@@ -10,6 +10,8 @@ module gue_lane_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] next_data,       // head after a pop
+  output logic             head_load,
   output logic             empty
 );
 
@@ -46,20 +48,20 @@ module gue_lane_fifo #(
   // The head is a copy of the oldest entry, so the reader sees a register and
   // not a pointer mux. The next head is prepared without the pop, which only
   // opens the gate.
-  logic             head_clk;
-  logic [WIDTH-1:0] next_head;
+  logic head_clk;
 
-  assign next_head = (count > COUNT_WIDTH'(1)) ? entry[second_ptr] : push_data;
+  assign next_data = (count > COUNT_WIDTH'(1)) ? entry[second_ptr] : push_data;
+  assign head_load = pop | empty;
 
   gue_icg u_icg_head (
     .clk         (clk),
-    .enable      (pop | empty),
+    .enable      (head_load),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= next_head;
+    head_data <= next_data;
   end
 
   assign empty = count == '0;

@@ -83,9 +83,6 @@ module gue_update_unit (
   logic        any_nan;
   logic        any_inf;
   logic        opposite_inf;
-  logic [31:0] int_sum;
-  logic [31:0] int_min;
-  logic [31:0] int_result;
 
   // Shift a significand right by an exponent difference, keeping guard and
   // round bits and a sticky bit for everything below them.
@@ -121,7 +118,10 @@ module gue_update_unit (
   assign stored_aligned = align(stored_significand, contribution_exp - stored_exp);
   assign contribution_aligned = align(contribution_significand, stored_exp - contribution_exp);
 
-  assign swap = contribution_magnitude > stored_magnitude;
+  // The compare takes the raw magnitudes, to keep the subnormal flush off the
+  // read data path. They order differently only when both operands flush to
+  // zero, and then the sum is zero and the larger operand is not used.
+  assign swap = contribution[30:0] > stored[30:0];
   assign larger_sign = swap ? contribution_sign : stored_sign;
   assign larger_exp = swap ? contribution_magnitude[30:23] : stored_magnitude[30:23];
   assign larger_significand = swap ? contribution_significand : stored_significand;
@@ -134,11 +134,6 @@ module gue_update_unit (
   assign opposite_inf = stored_special && contribution_special && stored_sign != contribution_sign;
   assign any_nan = stored_nan || contribution_nan || opposite_inf;
 
-  // integer operations
-  assign int_sum = stored + contribution;
-  assign int_min = contribution < stored ? contribution : stored;
-  assign int_result = op == OP_INT_ADD ? int_sum : int_min;
-
   logic        s3_float;
   logic        s3_nan;
   logic        s3_inf;
@@ -148,7 +143,9 @@ module gue_update_unit (
   logic [7:0]  s3_exp;
   logic [23:0] s3_larger_significand;
   logic [26:0] s3_smaller_aligned;
-  logic [31:0] s3_int_result;
+  logic        s3_int_add;
+  logic [31:0] s3_stored;
+  logic [31:0] s3_contribution;
 
   always_ff @(posedge s3_clk) begin
     s3_float <= op == OP_FLOAT_ADD;
@@ -160,7 +157,9 @@ module gue_update_unit (
     s3_exp <= larger_exp;
     s3_larger_significand <= larger_significand;
     s3_smaller_aligned <= smaller_aligned;
-    s3_int_result <= int_result;
+    s3_int_add <= op == OP_INT_ADD;
+    s3_stored <= stored;
+    s3_contribution <= contribution;
   end
 
   // S4: ADD, LEADING ZERO COUNT, FAR NORMALIZATION
@@ -172,6 +171,9 @@ module gue_update_unit (
   logic [27:0] significand_sum;
   logic [4:0]  leading_zeros;
   logic [26:0] normalized;
+  logic [31:0] int_sum;
+  logic [31:0] int_min;
+  logic [31:0] int_result;
 
   // The smaller magnitude never exceeds the larger, so the difference is never negative.
   always_comb begin
@@ -201,6 +203,12 @@ module gue_update_unit (
     end
   end
 
+  // Integer operations start from the S3 register, since the stored value
+  // arrives late in S2.
+  assign int_sum = s3_stored + s3_contribution;
+  assign int_min = s3_contribution < s3_stored ? s3_contribution : s3_stored;
+  assign int_result = s3_int_add ? int_sum : int_min;
+
   logic        s4_float;
   logic        s4_nan;
   logic        s4_inf;
@@ -228,7 +236,7 @@ module gue_update_unit (
     s4_exp <= s3_exp;
     s4_normalized <= normalized;
     s4_leading_zeros <= leading_zeros;
-    s4_int_result <= s3_int_result;
+    s4_int_result <= int_result;
   end
 
   // S5: ROUND, NEAR NORMALIZATION, PACK
@@ -283,10 +291,12 @@ module gue_update_unit (
   assign near_exp = {2'd0, s4_exp} - {5'd0, s4_leading_zeros};
 
   // Results below the smallest normal are exact, so the exponent before
-  // rounding decides the flush to zero.
+  // rounding decides the flush to zero. A rounding carry into exponent 255
+  // leaves a zero significand and already packs as infinity, so the overflow
+  // test also takes the exponent before rounding and stays off the carry.
   assign near_underflow = near_exp[9] || near_exp == 10'd0;
   assign far_underflow = far_exp == 10'd0;
-  assign overflow = rounded_exp >= 10'd255;
+  assign overflow = far_exp >= 10'd255;
 
   always_comb begin
     if (s4_nan) begin
