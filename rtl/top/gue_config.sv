@@ -30,7 +30,7 @@ module gue_config (
 );
 
   localparam logic [31:0] ENGINE_ID = 32'h4755_0001;
-  localparam logic [5:0]  CQ_DEPTH = 6'd24;
+  localparam logic [5:0]  CQ_DEPTH = 6'd32;  // follows the gue_lane default
 
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_OP          = 8'h01;

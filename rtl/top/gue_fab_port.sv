@@ -143,6 +143,14 @@ module gue_fab_port (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_load_q <= 1'b0;
+    end else if (rsp_load) begin
+      rsp_load_q <= rsp_head[130];
+    end
+  end
+
   gue_icg u_rsp_icg (
     .clk         (clk),
     .enable      (rsp_load),
@@ -153,7 +161,6 @@ module gue_fab_port (
   // Lane columns go back to vertex order: slot j of group g came from lane
   // j ^ fold(g).
   always_ff @(posedge rsp_clk) begin
-    rsp_load_q <= rsp_head[130];
     rsp_data_q[31:0] <= rsp_head[{1'b0, rsp_fold ^ 2'd0, 5'd0} +: 32];
     rsp_data_q[63:32] <= rsp_head[{1'b0, rsp_fold ^ 2'd1, 5'd0} +: 32];
     rsp_data_q[95:64] <= rsp_head[{1'b0, rsp_fold ^ 2'd2, 5'd0} +: 32];

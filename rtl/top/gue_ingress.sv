@@ -102,11 +102,11 @@ module gue_ingress (
   logic                  head_type;
   logic [3:0]            head_mask;
   logic [3:0][31:0]      head_id;
+  logic [3:0][11:0]      head_index;
   logic [3:0][31:0]      head_value;
   logic [3:0]            numbered;
   logic [3:0]            dropped;
   logic [3:0][1:0]       lane;
-  logic [3:0][3:0]       match;
   logic [3:0][1:0]       rank;
   logic [2:0]            decode_total;
   logic [2:0]            decode_dropped;
@@ -120,14 +120,12 @@ module gue_ingress (
 
   for (genvar k = 0; k < 4; k++) begin : g_slot
     assign head_id[k] = head[64*k +: 32];
+    assign head_index[k] = head_id[k][11:0];
     assign head_value[k] = head[64*k+32 +: 32];
     assign numbered[k] = !head_type && head_mask[k] && (head_id[k][31:12] == vertex_base);
     assign dropped[k] = !head_type && head_mask[k] && (head_id[k][31:12] != vertex_base);
     assign lane[k] = head_id[k][1:0] ^ head_id[k][3:2] ^ head_id[k][5:4]
                    ^ head_id[k][7:6] ^ head_id[k][9:8] ^ head_id[k][11:10];
-    for (genvar l = 0; l < 4; l++) begin : g_match
-      assign match[l][k] = numbered[k] && (lane[k] == 2'(l));
-    end
   end
 
   // Slot order gives the sequence offset of each slot and the rank of each
@@ -152,32 +150,41 @@ module gue_ingress (
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      decode_lane_count[l] = 3'd0;
-      for (int r = 0; r < 4; r++) begin
-        decode_select[l][r] = 2'd0;
-      end
-      for (int k = 0; k < 4; k++) begin
-        decode_lane_count[l] = decode_lane_count[l] + {2'd0, match[l][k]};
-        for (int r = 0; r < 4; r++) begin
-          decode_select[l][r] = decode_select[l][r] | ((match[l][k] && (rank[k] == 2'(r))) ? 2'(k) : 2'd0);
-        end
-      end
-    end
-  end
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [3:0]      match;
+    logic [2:0]      lane_count;
+    logic [3:0][1:0] lane_select;
+    logic [1:0]      lane_last;
 
-  // A lane spills at most one update of a beat, and it is always the lane's
-  // last one, so its slot is known before the routing decision.
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      decode_last[l] = 2'd0;
+    for (genvar k = 0; k < 4; k++) begin : g_match
+      assign match[k] = numbered[k] && (lane[k] == 2'(l));
+    end
+
+    always_comb begin
+      lane_count = 3'd0;
+      lane_select = '0;
       for (int k = 0; k < 4; k++) begin
-        if (match[l][k]) begin
-          decode_last[l] = 2'(k);
+        lane_count = lane_count + {2'd0, match[k]};
+        for (int r = 0; r < 4; r++) begin
+          lane_select[r] = lane_select[r] | ((match[k] && (rank[k] == 2'(r))) ? 2'(k) : 2'd0);
         end
       end
     end
+
+    // A lane spills at most one update of a beat, and it is always the lane's
+    // last one, so its slot is known before the routing decision.
+    always_comb begin
+      lane_last = 2'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (match[k]) begin
+          lane_last = 2'(k);
+        end
+      end
+    end
+
+    assign decode_lane_count[l] = lane_count;
+    assign decode_select[l] = lane_select;
+    assign decode_last[l] = lane_last;
   end
 
   // DECODED BEAT
@@ -210,10 +217,8 @@ module gue_ingress (
 
   always_ff @(posedge beat_clk) begin
     beat_type <= head_type;
-    for (int k = 0; k < 4; k++) begin
-      beat_index[k] <= head_id[k][11:0];
-      beat_value[k] <= head_value[k];
-    end
+    beat_index <= head_index;
+    beat_value <= head_value;
     beat_tag <= head_id[0][31:16];
     beat_total <= decode_total;
     beat_dropped <= decode_dropped;
@@ -266,7 +271,7 @@ module gue_ingress (
           lane_direct[l] = beat_lane_count[l];
         end else begin
           lane_spill[l] = 1'b1;
-          lane_direct[l] = skid_free[l][2:0];
+          lane_direct[l] = 3'(skid_free[l]);
           lane_ok[l] = ({1'b0, beat_lane_count[l]} == skid_free[l] + 4'd1);
         end
       end

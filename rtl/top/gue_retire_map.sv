@@ -23,6 +23,7 @@ module gue_retire_map (
   logic             head_advance;
   logic [5:0]       read_word;
   logic             read_clean;
+  logic [3:0]       head_written;
   logic [3:0]       read_written;
   logic [3:0][63:0] bank_data;
   logic [63:0]      merged;
@@ -55,6 +56,7 @@ module gue_retire_map (
     assign word = retire_seq[l][11:6];
     assign bit_onehot = 64'd1 << retire_seq[l][5:0];
     assign first = !written[l][word];
+    assign head_written[l] = written[l][head];
     assign collide[l] = retire_valid[l] && (word == head);
 
     gue_rf64x64 u_bank (
@@ -107,9 +109,7 @@ module gue_retire_map (
       head <= head + {5'd0, head_advance};
       read_word <= head;
       read_clean <= collide == 4'd0;
-      for (int l = 0; l < 4; l++) begin
-        read_written[l] <= written[l][head];
-      end
+      read_written <= head_written;
     end
   end
 

@@ -30,6 +30,7 @@ module gue_spill_ctrl (
   logic [7:0]      write_addr_q;
   logic [55:0]     write_data_q;
   logic            write_clk;
+  logic [127:0]    ram_wr_data;
   logic [127:0]    ram_rd_data;
 
   // REFILL SELECT
@@ -60,16 +61,20 @@ module gue_spill_ctrl (
   end
 
   // RAM
+  // Index and contribution go to the low macro, the sequence number to the
+  // high one. Unused bits of both words are written as zero.
+  assign ram_wr_data = {52'd0, write_data_q[55:44], 20'd0, write_data_q[43:0]};
+
   gue_spill_ram u_ram (
     .clk     (clk),
     .en      (read || write_q),
     .we      (!read),
     .addr    (read ? {read_lane, region_read_ptr[read_lane]} : write_addr_q),
-    .wr_data ({72'd0, write_data_q}),
+    .wr_data (ram_wr_data),
     .rd_data (ram_rd_data)
   );
 
-  assign refill_data = ram_rd_data[55:0];
+  assign refill_data = {ram_rd_data[75:64], ram_rd_data[43:0]};
 
   // WRITE REGISTER
   gue_icg u_write_icg (
