@@ -103,3 +103,17 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_pins {u_fab_access.u_li
 set_max_delay 1176 -ignore_clock_latency -from [get_cells req_storage*] -to [get_clocks core_clk]
 # request FIFO words: held stable while read
 set_false_path -hold -from [get_cells req_storage*] -to [get_clocks core_clk]
+
+# SCAN PATHS BETWEEN THE CLOCKS
+# The flow stitches the fabric-domain flip-flops into the top chains behind a
+# lockup latch, so scan data crosses between core_clk and fab_clk into scan
+# inputs (SI). In functional mode scan_en is 0 and no SI pin is sampled, so
+# those crossings are not timed here. The shift mode times them at 10 ns.
+# Before scan insertion there are no SI pins and nothing to exclude.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs] > 0} {
+  # scan data from the fabric segment into core-domain scan inputs
+  set_false_path -from [get_clocks fab_clk] -to [get_clocks core_clk] -through $scan_inputs
+  # scan data from the core domain and scan_in into fabric-domain scan inputs
+  set_false_path -from [get_clocks core_clk] -to [get_clocks fab_clk] -through $scan_inputs
+}

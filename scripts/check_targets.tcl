@@ -309,15 +309,15 @@ report keepouts [expr {![llength $misses]}] [expr {[llength $misses] ? [join $mi
 
 # MACRO ORIENTATION
 # Lane: one row flush with the north edge, west to east bank 0, bank 1, tag
-# array, bank 2, bank 3. Banks 0 and 1 and the tag array face east, banks 2
-# and 3 face west, so the tag array and bank 2 share one channel.
+# array, bank 2, bank 3, all in R0 with their pins west, so that each pin
+# edge faces a channel of its own and the east bank stands on the core edge.
 # Top: lane 0 south-west and lane 2 north-west in R0, lane 1 south-east and
 # lane 3 north-east in MY. The six macros stand in the band below the lanes,
 # and each retire-bitmap bank under its own lane.
 set misses {}
 set placed {}
 if {$level eq "gue_lane"} {
-  set planned {bank0 east bank1 east tag east bank2 west bank3 west}
+  set planned {bank0 west bank1 west tag west bank2 west bank3 west}
   set tag_pattern [setting LANE_TAG_PATTERN]
   foreach macro $macros {
     lassign $macro name box inst

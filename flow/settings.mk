@@ -1,0 +1,52 @@
+# KIT
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export THREADS = 8
+
+# SYNTHESIS
+# Flip-flops, clock gates and clock buffers come from LVT only. DFFHQx4 has
+# no scan twin, and the xp/x1p cells are the kit's congestion bar. The RVT
+# XOR and XNOR cells have other arcs in the FF view than in the SS view, so
+# the fast corner cannot time them.
+export VT_LIST = L R
+export DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* \
+  XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+# ABC maps for 1000 ps against the 1176 ps clock, keeping room for wires,
+# uncertainty and the scan multiplexer.
+export SYNTH_ABC_PERIOD_PS = 1000
+CQ_DEPTH ?=
+export CQ_DEPTH
+
+# FLOORPLAN, LANE
+export LANE_UTILIZATION = 0.52
+export LANE_ASPECT = 1.5
+export LANE_CHANNEL_MIN_UM = 6.0
+export LANE_TAG_PATTERN = *tag*
+# Pin groups west and east of the clock. Updates and accesses take the east
+# half, which faces the top's crossbar in every lane orientation.
+export LANE_PIN_GROUPS = scan cfg sts chg ret | acc upd
+
+# FLOORPLAN, TOP
+export TOP_LANE_CHANNEL_UM = 10.0
+export TOP_BAND_UM = 50.0
+export TOP_MACRO_CHANNEL_MIN_UM = 6.0
+export TOP_SPILL_CHANNEL_UM = 8.0
+# 20 of every 60 M7 tracks (0.064 um pitch) are the tile network's.
+export TOP_M7_RESERVED_PERIOD_UM = 3.84
+export TOP_M7_RESERVED_WIDTH_UM = 1.28
+
+# ROUTING LAYERS
+export LANE_ROUTING_LAYERS = M1-M6
+export TOP_ROUTING_LAYERS = M1-M7
+
+# PLACEMENT
+# scan_en and test_mode stay free in the flow, so repair sees the shift paths.
+export GUE_TEST_PINS = free
+export TEST_PINS = scan_en test_mode
+export PLACE_DENSITY = 0.62
+export SCAN_SYNC_FIRST = *.meta*
