@@ -82,10 +82,10 @@ accesses":
 Floorplan and pins
 ------------------
 
-The top is planned at about 246 x 216 um, with the lanes in a 2 x 2 block
-over a 50 um band along the south edge. The block routes on M1 to M7, and
-M8 and M9 carry its power mesh. The chip routes no signal over the block on
-M8 or M9.
+The top is 241.272 x 216.0 um (``top-place-1``), with the lanes in a
+2 x 2 block over a 50.22 um band along the south edge. The block routes on
+M1 to M7, and M8 and M9 carry its power mesh. The chip routes no signal
+over the block on M8 or M9.
 
 ======================================= ======
 Ports                                   Edge
@@ -101,11 +101,11 @@ The M7 reservation
 ~~~~~~~~~~~~~~~~~~
 
 One third of the M7 tracks are left to the tile network's feedthroughs, in
-evenly spaced stripes over the whole outline (planned as 2 um stripes on a
-6 um pitch). The block places no metal in them, and the LEF shows them as
-free of obstruction. The chip must route its feedthroughs inside the
-stripes only, because the other two thirds carry the block's buses and
-power vias.
+63 evenly spaced stripes of 1.28 um every 3.84 um over the whole outline
+(20 of every 60 tracks). The block places no metal in them, and the LEF
+shows them as free of obstruction. The chip must route its feedthroughs
+inside the stripes only, because the other two thirds carry the block's
+buses and power vias.
 
 Power and IR drop
 -----------------
@@ -127,11 +127,13 @@ Scan
 
 The block has eight scan chains at the ports ``scan_in[7:0]`` and
 ``scan_out[7:0]``. Chain k runs through the top's own segment k and then
-lane chain k of lanes 0 to 3. A chain holds about 3,100 flip-flops
-(estimate). Shift runs at 100 MHz on both clocks with ``test_mode`` and
-``scan_en`` high. Each chain starts and ends in the ``core_clk`` domain.
-The chip joins the chains at these ports, in parallel or end to end, and
-places a lockup latch where it joins chains on different clock trees.
+lane chain k of lanes 0 to 3. A chain holds about 3,390 flip-flops
+(``top-place-1``). Shift runs at 100 MHz on both clocks with ``test_mode``
+and ``scan_en`` high. Each chain starts with about 160 flip-flops of the
+``fab_clk`` domain, fed from ``scan_in``, followed by a lockup latch, and
+ends in the ``core_clk`` domain at ``scan_out``. The chip joins the chains
+at these ports, in parallel or end to end, and places a lockup latch where
+it joins chains on different clock trees.
 
 Port timing
 -----------
@@ -156,15 +158,17 @@ repairs hold at FF against it.
 Known risks
 -----------
 
-- The replay loop in the lane (wake-up match, oldest-first select and the
-  80-bit entry mux in one cycle) is the hardest path, and it sets whether
-  the lane closes at 850 MHz at SS. It is built and timed first.
+- The lane's placed setup slack at SS is +93.8 ps with ideal clocks
+  (``lane-place-depth32``, estimate), and its worst paths run from a
+  vertex-bank read into the update unit. Clock tree synthesis and routing
+  have not been run.
 - The crossbar buses to the north lanes cross the south lanes on the two
-  thirds of M7 left to the block. The track count fits by estimate, but the
-  stripes split the buses into narrow groups.
-- Five macros in each small lane crowd its pins and channels. If the
-  channels overflow, the lane outline grows, and the top's outline with
-  it.
-- The changed-ID credits between lane and top sustain one ID per lane per
-  cycle only with a four-cycle loop. A longer loop would lower the
-  throughput of workloads whose updates change their values.
+  thirds of M7 left to the block. The stripes split the buses into groups
+  of 40 tracks. Global routing after placement showed no overflow
+  (``top-place-1``), but detailed routing has not been run.
+- Five macros in each small lane crowd its pins and channels. The placed
+  lane has 14.47 um channels, and its routing has not been run yet.
+- The changed-ID credits between lane and top (eight per lane) sustain one
+  ID per lane per cycle while the credit loop stays within eight cycles.
+  A longer loop would lower the throughput of workloads whose updates
+  change their values.

@@ -208,14 +208,16 @@ are full.
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-A configuration packet is a fence. It is accepted once every earlier update
-has been applied and every changed ID of those updates has been sent on
-egress. The register is then read or written, and the reply follows on
-egress, after all those IDs. No beat after the packet is accepted until the
-reply has been sent. A change of ``OP`` or ``VERTEX_BASE`` therefore applies
+A configuration packet is a fence. It is accepted like any beat, and
+``ing_ready`` then stays low until its reply has been sent. The register is
+read or written only once every earlier update has been applied and every
+changed ID of those updates has been sent on egress, and the reply follows
+on egress, after all those IDs. A change of ``OP`` or ``VERTEX_BASE`` therefore applies
 exactly to the updates after the packet.
 
-The fence does not wait for fabric accesses. Software that separates a load
+The fence does not wait for fabric accesses, but while it waits the engine
+issues no new fabric access to the lanes, so an access can be delayed by a
+fence. Software that separates a load
 phase from an update phase must collect the response of every load before
 it sends the updates, and a drain phase must start after the reply of a
 fence that follows the updates.
@@ -239,8 +241,10 @@ Flow control and throughput
 
 - a fence is waiting or its reply has not been sent,
 - a lane cannot take the beat's updates for it,
-- the engine has 4,032 numbered updates not yet retired (the sequence
-  window),
+- the sequence window is full: counted from the first number of the oldest
+  64-number block that still holds a number not retired, the next number
+  would lie 4,024 or more ahead. One slow update therefore holds ingress
+  once about 4,000 later numbers have been given out.
 - the reset status or the initialisation holds the port.
 
 With every beat carrying one update for each lane, no line of a lane
@@ -277,8 +281,9 @@ Core reset alone
   edge.
 - Every update, fence, changed ID and retire event in the core domain is
   lost. Registers return to their reset values.
-- The fabric port closes within 3 ``fab_clk`` edges after ``core_rst_n``
-  falls. Accesses already accepted and not answered are dropped and get no
+- The fabric port closes at the fourth ``fab_clk`` edge after
+  ``core_rst_n`` falls. An access or a response can still be transferred at
+  the first three edges. Accesses already accepted and not answered are dropped and get no
   response. A response already in ``fab_rsp_*`` when the port closes is
   withdrawn.
 - After release the engine writes every owner tag invalid (128 cycles).

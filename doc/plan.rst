@@ -18,9 +18,11 @@ top ``gue_top`` holds the rest. The ports, registers and the outcome of
 colliding requests are specified in *Interface of Luffa-GUE*. This note
 covers how the engine is built, and derives its sizes and margins.
 
-No run has been made yet. Every size, timing and power figure below is
-planned or estimated from the arithmetic shown, and figures that rest on the
-typical-only SRAM views stay estimates until the macros have better views.
+Both levels have been synthesized, floorplanned and placed. Clock tree
+synthesis, routing, IR analysis and sign-off have not been run. Timing
+figures come from placement with ideal clocks and typical-only SRAM views,
+so they are estimates. The runs behind each figure are listed under
+Measured figures, and power is still estimated from the arithmetic shown.
 
 Lane
 ----
@@ -36,16 +38,20 @@ S0    Select one operation: the oldest woken replay, else a fabric access,
 S1    Read the owner-tag row and the vertex-store line
 S2    Tag select, liveness match and bypass. A fresh update then claims the
       tag and applies, or claims the tag and enters the conflict queue
-S3-S5 Update unit: FP32 add, integer add or unsigned minimum, three stages
-S6    Masked 32-bit write-back into the line. Retire: wake-up match, retire
-      event to the top, changed ID to the changed-ID buffer
+S3    Update unit: unpack, raw-magnitude compare and alignment
+S4    Update unit: add, normalization, integer add and unsigned minimum
+S5    Update unit: rounding and packing. Wake-up match against the queue
+S6    Masked 32-bit write-back into the line. Retire event to the top
+S7    Cycle after S6. Changed ID to the changed-ID buffer
 ===== =====================================================================
 
 Every lane port is registered inside the lane at the pin, in both
-directions. A path between the top and a lane is thus one
+directions, so a path between the top and a lane is one
 register-to-register hop. The update and access inputs are flow-controlled
 by credits (eight-entry update buffer, four-entry access buffer), and the
-lane has no ready wires.
+lane has no ready wires. Each buffer head is copied into its own S1
+payload register whenever the buffer holds an entry, so the S0 decision
+drives only the S1 valid flags.
 
 Owner-tag protocol
 ~~~~~~~~~~~~~~~~~~
@@ -56,49 +62,56 @@ one tag write, and the array's single write port keeps up with one update
 per cycle. A tag is live while the update that wrote it is pending.
 
 - An update is pending from its selection in S0 until its write-back is
-  visible to a read in S1, which is through S6 and the cycle after S6.
+  visible to a read in S1, which is through S6 and S7.
 - A fresh update in S2 decides liveness by matching the tag's sequence
-  number and line against the older pending updates of the lane: a replay
-  in S0 or S1, the updates in S3 to S6 and in the cycle after S6, and the
-  valid queue entries.
-- A replay stays in the match until its write-back is visible, although its
-  queue entry and credit are freed at selection. Otherwise a fresh update of
-  its line could find the tag dead and overtake it.
+  number and line against the older pending updates of the lane: the
+  updates in S3 to S7 and the valid queue entries.
+- A selected replay keeps its queue entry valid while it is in S1, so it
+  stays in the match until it reaches S3, although its queue credit is
+  returned in S1. Otherwise a fresh update of its line could find the tag
+  dead and overtake it.
 - The reader itself and younger updates never count. A sequence number
   reused after the 12-bit wrap can then cause at most a false wait, and two
   updates cannot wait on each other.
 - A write takes effect at the clock edge and is seen by a read in the next
   cycle, and the RTL does not use a macro's value for a read of the row being
-  written. The S2 check therefore also compares against the tag claim of
-  the update one stage ahead (bypass). Vertex data needs no bypass, because
-  a writer stays pending in the cycle after S6 and a same-line reader in
-  that window goes stale.
+  written. The tag read of a fresh update therefore misses the claim of
+  the fresh update one stage ahead. That claim owner is in S3 or in the
+  queue and always pending, so a same-line claim ahead makes the update
+  stale on its own, and the predecessor is taken from the claim (bypass).
+  Vertex data needs no bypass, because a writer stays pending in S7 and a
+  fresh reader of its line in that window goes stale.
+- The line compares of the liveness match are made one cycle early
+  against the fresh update in S1 and registered, so only the number
+  compares follow the tag read in S2.
 - A fresh update whose tag is live is stale. It enters the queue waiting on
   that sequence number (its predecessor). Live or not, it writes its own
   sequence number into the tag.
-- When an update retires in S6, the queue entry waiting on its sequence
-  number and line becomes ready. There is at most one, because each update
-  claims the tag in turn.
-- A stale update whose predecessor retires in the cycle in which it enters
-  the queue, or in the cycle before, enters ready. The wake-up match of that
-  retire ran before the entry existed.
+- The wake-up match runs against the update in S5, one cycle before it
+  retires, and is registered. The entry waiting on its sequence number and
+  line is then ready in the retire cycle. There is at most one such entry,
+  because each update claims the tag in turn.
+- A stale update whose predecessor is in S6 or S7 as it enters the queue
+  enters ready, because the match of that predecessor ran before the entry
+  existed. One whose predecessor is in S5 enters with its wake flag set.
 - Ready entries replay oldest first. A replay skips the liveness check and
   does not write the tag. It re-reads the line in S1, which sees the
   predecessor's write-back, and applies, because all older updates of its
-  line has retired.
+  line have retired.
 
 Credits
 ~~~~~~~
 
 A fresh update issues only with a queue credit and a changed-ID entry. The
-queue credit is taken at issue and returned in S2 when the update is not
-stale, or when its replay is selected. The queue therefore cannot overflow,
+queue credit is taken at issue. It is returned when the update is not
+stale, one cycle after S2 to keep the stale decision out of the credit
+adder, or when its replay is in S1. The queue therefore cannot overflow,
 and a full queue stops fresh issue while replays and accesses go on.
 
 The changed-ID entry is reserved at fresh issue and released when the
 update retires without changing its value, or when its ID leaves the
 buffer. The buffer holds ``CQ_DEPTH + 16`` entries of a 12-bit local index
-(40 at depth 24), one for every update that the lane can have accepted: the
+(48 at depth 32), one for every update that the lane can have accepted: the
 queue, six in S1 to S6, and ten already past the top's credit check (the
 top's output register, the lane's input register and the eight-entry update
 buffer). A fresh update therefore waits for an entry only while changed IDs
@@ -108,31 +121,48 @@ nothing.
 Conflict queue and age matrix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue holds ``CQ_DEPTH`` entries (16 to 32, planned 24). An entry is 80
-bits (vertex 32, contribution 32, sequence number 12, flags 4), plus the
-12-bit predecessor and the line used by the wake-up match.
+The queue holds ``CQ_DEPTH`` entries, 32 in the RTL (see Size). An entry
+holds 68 bits: the 12-bit local index, the 32-bit contribution, the 12-bit
+sequence number and the 12-bit predecessor. The lane receives only the
+local index, never the full vertex ID. Each entry also has valid, ready,
+wake and selected flags and one registered line-compare bit for the
+liveness match. Every fresh update in S2 is written into the free entry,
+and the stale decision sets only the valid flag.
 
 Age is kept in a ``CQ_DEPTH`` x ``CQ_DEPTH`` matrix, of which only the
-upper triangle is stored (276 flip-flops at depth 24). When an entry is
-written, it is marked younger than every valid entry. The oldest ready entry
-is the ready entry with no older ready entry. Wake-up match and select work
-in the retire cycle. A woken entry is selected in the same cycle and reads
-the tag in the next.
+upper triangle is stored (496 flip-flops at depth 32). An entry that is
+written is marked younger than every other entry. The oldest ready entry
+is the ready entry with no older ready entry.
 
-The replay loop is the lane's hardest path: the retiring number from S6,
-the predecessor compares, the age-matrix select and the 80-bit entry mux
-into the S1 register, all in one cycle. It is built and timed first, and it
-must fit the usable 1,080 ps (see Timing budget).
+The replay loop is split over two cycles. In the retire cycle only the
+registered wake flags and the age-matrix select remain, and the grant is
+registered. The 32-to-1 entry mux then runs from the registered grant in
+the cycle that the replay spends in S1. A woken entry is thus selected in
+the retire cycle and reads its line in the next.
 
 Fabric accesses in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An access takes an issue slot. S0 holds an update whose line has an access
-between S1 and its visible write-back, and holds an access whose line has an
-update, fresh or replayed, in that window. Each access is thus atomic and
-falls between two updates of its line. A load writes its 32-bit slot in S6
-with a masked write. A drain returns the slot's value on ``acc_rsp`` in
-access order. Accesses claim no tag and send no changed ID.
+An access takes an issue slot, after woken replays and before fresh
+updates. S0 holds
+
+- an access while an update of its line, fresh or replayed, is in S1 to
+  S7 or waits in the queue, since a replay reads its line again,
+- a drain while a load of its line is in S1 to S5, so that the drain reads
+  the line in S1 no earlier than the cycle after the load's write in S6,
+- a fresh update while an access of its line is in S1 to S7 or waits at
+  the head of the access buffer, so that a stream of updates to a line
+  cannot starve an access to it.
+
+Each access is thus atomic and falls between two updates of its line, and
+accesses take effect in order. The queue compare for the access is made
+one cycle ahead and registered. A load writes its 32-bit slot in S6 with a
+masked write. A drain returns the slot's value on ``acc_rsp`` in access
+order. Accesses claim no tag and send no changed ID.
+
+The pipeline model checks the drain hold up to S7, one stage longer than
+the RTL, which ends it when the load reaches S6. The shorter hold follows
+from the macro timing above but has not been model-checked.
 
 Memories
 --------
@@ -152,8 +182,15 @@ Retire bitmap fakeregfile_64x64  4     gue_rf64x64   bank = lane, word
 That is 26 macros, 20 in the lanes and 6 at the top. A vertex-store row
 holds one line, slot 0 in bits 31:0. A tag field is 16 bits written by mask,
 with the valid bit in bit 15 and the sequence number in bits 11:0. The spill
-pair stands side by side as one array with four 64-entry lane regions. The
-register files are 1R1W with a bit mask, 8.36 x 33.6 um (128x64) and
+pair stands side by side as one array with four 64-entry lane regions.
+
+A spill entry is 56 bits. The index and contribution sit in bits 43:0 of the
+low macro and the sequence number in bits 11:0 of the high macro, and the
+other bits are written as zero. The pair holds 128 bits an entry, so 72 bits
+of every entry are unused, and a single 256 x 64 macro would hold every
+entry. This is a known weakness, a waste of area and read power. The pair is
+kept because the specification calls for two 256 x 64 macros side by side.
+The register files are 1R1W with a bit mask, 8.36 x 33.6 um (128x64) and
 8.36 x 28.0 um (64x64), with all signal pins on one long edge. The 256x64
 RAM is 16.72 x 42.0 um. The kit's behavioural models of these macros are
 not correct, and we simulate with models written for the project. The
@@ -165,16 +202,21 @@ Top
 Ingress and numbering
 ~~~~~~~~~~~~~~~~~~~~~
 
-A beat is registered at the west edge of the band. An update belongs to the
-engine when its vertex bits 31:12 equal ``VERTEX_BASE``. Those get the next
-sequence numbers in slot order, up to four per beat. Others are dropped,
-counted, and take no number, because a numbered update must retire.
+A beat enters a two-entry input buffer at the west edge of the band. With
+two entries ``ing_ready`` comes from a flip-flop and a beat can still be
+taken in every cycle. The head beat is decoded and registered before it
+issues. An update belongs to the engine when its vertex bits 31:12 equal
+``VERTEX_BASE``. Those get the next sequence numbers in slot order, up to
+four per beat. Others are dropped, counted, and take no number, because a
+numbered update must retire.
 
-The sequence window is 4,096 numbers. Ingress holds a beat that would bring
-the numbers not yet retired to 4,032 or more, counted from the start of the
-retire bitmap's head word. The newest number then stays at least one 64-bit
-word short of the head word. A word's flags are then cleared well before a
-retire of its next pass can reach it.
+The sequence window is 4,096 numbers. Ingress must never let the numbers
+handed out since the start of the retire bitmap's head word reach 4,032.
+The newest number then stays at least one 64-bit word short of the head
+word, and a word's flags are cleared well before a retire of its next pass
+can reach it. The window check is registered, and a beat can add four
+numbers in each of the two cycles that it covers, so the limit in the RTL
+is 4,023 and the window closes 8 numbers early.
 
 Hash, crossbar and skid buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +247,9 @@ The worst-case stall is therefore 64 cycles beyond the time the lane needs
 to replay its queue. The queue depth sets the backlog held before spilling,
 not the conflict-free throughput. For one hot vertex the lane itself is the
 limit. Each replay of a same-line chain waits for its predecessor's S6, so
-the chain moves at one update per six cycles, and a full backlog of about
-100 updates (queue, update buffer, skid and region) takes about 600 cycles
-(estimate).
+the chain moves at one update per six cycles, and a full backlog of 112
+updates (queue 32, update buffer 8, skid 8 and region 64) takes about 670
+cycles (estimate).
 
 Retire bitmap
 ~~~~~~~~~~~~~
@@ -240,33 +282,39 @@ Outstanding count and fences
 
 A counter holds the numbered updates not yet retired. It adds up to four
 and subtracts up to four each cycle. A configuration packet is a fence. It
-waits until
+is taken at the port handshake, and ingress then stays not ready until its
+reply has been sent. It waits until, in two cycles in a row,
 
 - the outstanding count is zero,
 - every lane reports ``sts_idle``,
 - every changed-ID path is empty: the lanes' ``chg`` pin registers, the
   top's per-lane buffers and the egress merge.
 
-Then it reads or writes its register and sends the reply on egress, and no
-beat after it is accepted until the reply has left. Waiting for the
-changed-ID paths keeps a change of ``VERTEX_BASE`` from altering IDs still on
-their way out, and keeps the reply behind them. Fences do not wait for
-fabric accesses.
+Then it reads or writes its register and sends the reply on egress. The
+second cycle covers the cycle by which a lane's registered ``sts_idle``
+trails an ID leaving its buffer. Waiting for the changed-ID paths keeps a
+change of ``VERTEX_BASE`` from altering IDs still on their way out, and
+keeps the reply behind them.
+
+Fences do not wait for fabric accesses to finish, but the port issues no
+new access to the lanes while a fence waits. ``sts_idle`` counts accesses
+too, so a steady stream of accesses would otherwise starve the fence.
 
 Egress merge
 ~~~~~~~~~~~~
 
-Each lane has a four-entry changed-ID buffer at the top, fed by
-``chg_valid`` with credits. Each cycle the merge forms one beat with slot k
-from lane k's buffer, and adds ``VERTEX_BASE`` to the 12-bit index.
-Replies are sent only when no ID is waiting.
+Each lane has an eight-entry changed-ID buffer at the top, fed by
+``chg_valid`` with credits, and the lane starts with eight changed-ID
+credits. Each cycle the merge forms one beat with slot k from lane k's
+buffer, and adds ``VERTEX_BASE`` to the 12-bit index. Replies are sent only
+when no ID is waiting.
 
-Four credits sustain one ID per lane per cycle only if a credit returns
-within four cycles of its use: the lane's pin register, the top's buffer,
-the top's credit register and the lane's input register. Each of these must
-stay one register stage. A fifth stage would limit each lane to four
-changed IDs in five cycles, and with it the throughput of a workload whose
-updates change their values.
+A credit comes back four cycles after its use: the lane's pin register, the
+top's buffer, the top's credit register and the lane's input register, and
+the lane uses a returning credit in the cycle it arrives. The credits
+sustain one ID per lane per cycle as long as the loop stays within eight
+cycles, which leaves room for pipeline stages on the long wires to the
+north lanes.
 
 Fabric port
 ~~~~~~~~~~~
@@ -278,7 +326,12 @@ for responses. The core side sends an access to all four lanes in one cycle
 XOR of the five 2-bit groups of ``g``), collects the four lane
 responses, which come in order per lane, and forms one 128-bit response. It
 keeps no more accesses in flight than the response FIFO has room for, to
-avoid a lane response with no place to go.
+avoid a lane response with no place to go. The top holds four access
+credits per lane, one for each entry of the lane's access buffer. The
+request head is copied out of its FIFO with its lane fold one cycle before
+it issues, because the FIFO read and the fold-driven slot select do not fit
+in one cycle together. ``fab_rsp_load`` resets to 0, so it is known before
+the first response.
 
 A load's response is sent once its write is visible in all four lanes.
 Software that needs updates to follow a load must collect the load's
@@ -286,9 +339,10 @@ response before it sends them, because a fence does not wait for the port.
 
 Reset handshake:
 
-- After a core reset the fabric side learns of it through a synchronizer
-  within three ``fab_clk`` edges, closes the port and clears its FIFO ends.
-  Accesses accepted before are dropped without a response.
+- After a core reset the fabric side learns of it through a synchronizer,
+  clears its FIFO ends and is closed at the fourth ``fab_clk`` edge after
+  ``core_rst_n`` falls. An access or a response can still pass at the first
+  three edges. Accesses accepted before are dropped without a response.
 - After a fabric reset alone the core side learns of it through a
   synchronizer and clears its FIFO ends. Accesses already in the lanes
   finish and their responses are discarded. The port reopens only once the
@@ -341,17 +395,31 @@ Scan and test
 -------------
 
 Scan is full, with eight chains in each lane and eight at the top. The lane
-declares ``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL, and the flow
-stitches the chains. Top chain k runs through the top's own segment k and
-then lane chain k of lanes 0 to 3. The fabric-domain flip-flops form their
-own segment, and a lockup latch is placed where a chain passes from one
-clock to the other. Each chain starts and ends in the ``core_clk`` domain.
+declares ``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL and ties
+``scan_out`` low, and the flow swaps every flip-flop for its scan version
+and stitches the chains by location after global placement. A chain never
+ends on the first stage of a synchronizer.
+
+Top chain k starts at ``scan_in[k]`` with the fabric-domain segment k,
+closed by the lockup latch ``scan_lockup_<k>`` clocked by ``fab_clk``. It
+then runs through the top's ``core_clk`` segment k and lane chain k of
+lanes 0 to 3, and ends at ``scan_out[k]`` in the ``core_clk`` domain. The
+first elements of each top chain are therefore fabric-domain flip-flops fed
+from ``scan_in``, not ``core_clk`` flip-flops. Scan data between the two
+clocks is timed in the shift mode and excluded in the functional mode.
 
 In ``test_mode`` the reset synchronizers are bypassed and the clock gates
 are open. The reset-status flags and the reset synchronizers stay out of the
-chains. Shift runs at 100 MHz on both clocks. With about 4,700 flip-flops
-per lane and 6,000 at the top (estimate from the register count of this
-plan), a lane chain holds about 600 and a joined top chain about 3,100.
+chains. Shift runs at 100 MHz on both clocks.
+
+========================== ==================== ==========================
+Chain                      Flip-flops per chain Source
+========================== ==================== ==========================
+Lane chain                 632 to 633           ``lane-place-depth32``
+Top segment, ``fab_clk``   160 to 161           ``top-place-1``
+Top segment, ``core_clk``  700 to 701           ``top-place-1``
+Joined top chain           about 3,390          top segments and 4 lanes
+========================== ==================== ==========================
 
 Clock gating
 ------------
@@ -364,47 +432,69 @@ gate, and its test enable is ``scan_en | test_mode``.
 Fixed latencies
 ---------------
 
-========================================= ============== =====
-Latency                                   Pipeline       Limit
-========================================= ============== =====
-Issue (S1 read) to vertex write-back (S6) 5 cycles       8
-Retire to woken update's tag read         1 to 3 cycles  6
-Wake-up match and oldest-first select     1 cycle        1
-========================================= ============== =====
+========================================= ================= =====
+Latency                                   Pipeline          Limit
+========================================= ================= =====
+Issue (S1 read) to vertex write-back (S6) 5 cycles          8
+Retire to woken update's S1 read          1 to 3 cycles     6
+Wake-up match                             1 cycle, in S5    1
+Oldest-first select                       1 cycle, retire   1
+========================================= ================= =====
 
-A woken entry is selected in the retire cycle and reads the tag in the
-next, which is one cycle. An entry that enters ready is selected in the
-cycle after it enters, which is two cycles after a predecessor that retires
-in that S2 cycle and three after one that retires in the cycle before.
+A replay does not read the tag. Its S1 read of the line takes the slot of
+the tag read, so the second row is counted to that read. A woken entry is
+selected in the retire cycle and reads in the next, which is one cycle. An
+entry that enters ready is selected in the cycle after it enters. That is
+two cycles after a predecessor that retires in the entry's S2 cycle, and
+three after one that retired in the cycle before. The pipeline model shows
+the three-cycle case with updates to one line issued five cycles apart.
 Replays come before any other issue, and each retire makes at most one
-entry ready. Waiting behind older ready entries adds at most two cycles
-(estimate). The worst case stays within six. The pipeline model checks the
-spacings that lead to these cases.
+entry ready, but a woken entry waits while older ready entries go first.
+That wait has not been measured, and the worst case is known only to be
+three cycles when no older entry is ready.
+
+The wake-up match runs one cycle before the retire, against the update in
+S5, and the select runs in the retire cycle. Each takes one cycle, and the
+two do not share a cycle.
 
 Size
 ----
 
-============================ ================ =========================
-Level                        Cells (estimate) Notes
-============================ ================ =========================
-``gue_lane``                 24,000           placed four times
-``gue_top`` own logic        17,000           band and channels
-Unique logic                 41,000           lane plus top
-Placed instances             about 113,000    four lanes, top, 26 macros
-============================ ================ =========================
+The rule was to set ``CQ_DEPTH`` within 16 to 32 so that the lane comes
+nearest 24,000 cells, and to correct the planned size if the count is still
+off at either end. No logic is added or removed to reach a size. The first
+synthesis of the lane (``lane-synth-depth``, Yosys) gave:
 
-The conflict queue is most of the lane: 80-bit entries, the age matrix and
-two matches, then the FP32 adder, the pipeline and the changed-ID buffer.
-One queue entry costs about 270 cells (92 flip-flops, its share of the age
-matrix, two 21-bit matches, the read mux and one changed-ID entry), so the
-range 16 to 32 moves the lane between about 21,800 and 26,200 cells
-(estimate).
+========== ====================== ==========
+CQ_DEPTH   Cells, with 5 macros   Flip-flops
+========== ====================== ==========
+16         11,020                 3,323
+24         13,653                 4,161
+32         16,474                 5,062
+========== ====================== ==========
 
-The first synthesis counts the cells, and ``CQ_DEPTH`` is then set within 16
-to 32 to come nearest 24,000 per lane. If the count is still off at either
-end, the planned size here is corrected. No logic is added or removed to
-reach a size. Chosen depth and measured count: to be filled in from the
-first synthesis.
+Depth 32, the RTL default, comes nearest and is used. The lane is still
+about 7,500 cells under the planned 24,000, so the planned size is
+corrected to the measured one:
+
+============================ ============= ================================
+Level                        Cells         Notes
+============================ ============= ================================
+``gue_lane``                 16,474        5 macros included, placed four
+                                           times
+``gue_top``                  27,304        4 lane boxes and 6 macros
+                                           included, about 27,294 cells of
+                                           its own
+Unique logic                 about 43,800  16,500 + 27,300
+Instances after synthesis    about 93,200  four lanes, top, 26 macros,
+                                           before taps and repair buffers
+============================ ============= ================================
+
+Each queue entry costs about 340 cells and 109 flip-flops: the 68 payload
+bits, the flags and line-compare bit, its share of the age matrix and one
+12-bit changed-ID entry. The top is about 10,300 cells over the planned
+17,000, mainly FIFO storage of the fabric port (about 2,200 flip-flops),
+the skid buffers (1,800 flip-flops) and the crossbar multiplexers.
 
 Timing budget
 -------------
@@ -439,7 +529,36 @@ on the input buses.
 The lane ports are budgeted in the lane's constraints at 700 ps outside,
 about 60% of the period, because the top's side carries the long wires to
 the north lanes and the lane's side is a pin register next to the pin. The
-flat timing check across the hierarchy confirms the joined paths.
+flat timing check across the hierarchy confirms the joined paths. It has
+not been run yet.
+
+Lane timing as built
+~~~~~~~~~~~~~~~~~~~~
+
+Six changes to the RTL keep the lane's paths within the period at depth
+32:
+
+- The S1 payload registers are split into one for updates and one for
+  accesses, each loaded from its buffer head whenever the buffer holds an
+  entry, so the S0 decision drives only the valid flags.
+- Integer add and unsigned minimum moved from S3 to S4, behind the S3
+  register.
+- The S3 operand compare takes the raw magnitudes, which keeps the
+  subnormal flush off that path.
+- The line compares of the liveness match are registered one cycle early,
+  and a claim hit makes the update stale on its own.
+- The FP32 overflow test takes the exponent before rounding, which keeps
+  it off the rounding carry.
+- The queue compare that holds an access is registered.
+
+In ``lane-place-depth32`` (placement, ideal clocks, no ``repair_timing``) the
+functional setup slack is +93.8 ps at SS and +327.4 ps at FF. The worst path
+runs from a vertex-bank read (240 ps with the derate) through the S2 line
+select into the S3 alignment of the update unit. Hold slack is -7.6 ps at
+SS and -9.9 ps at FF and has not been repaired yet. These figures are
+estimates until clock tree synthesis and routing have been run. The
+setup slack also exceeds the 35 ps reserve for the kit update ECO (see Kit
+update ECO).
 
 Floorplan
 ---------
@@ -447,75 +566,83 @@ Floorplan
 Lane
 ~~~~
 
-The outline is derived from the cell estimate (to be redone from the first
-synthesis):
+The outline is derived from the synthesized lane at depth 32
+(``lane-synth-depth``):
 
-- Cells about 3,300 um2 with scan (24,000 cells at about 0.14 um2).
-- Macros 5 x 281 um2 = 1,405 um2.
-- At 52%, (3,300 + 1,405) / 0.52 = 9,050 um2, which at 1.5:1 is
-  116.5 x 77.7 um. We plan 116 x 77 um (52.7%).
+- Cells 2,729.8 um2 after synthesis, plus 5,062 x 0.0729 um2 for the swap
+  to scan flip-flops, 3,098.8 um2 in all.
+- Macros 5 x 280.9 um2 = 1,404.5 um2.
+- At 52%, (3,098.8 + 1,404.5) / 0.52 = 8,660 um2, which at 1.5:1 and
+  rounded up to whole rows and sites gives a core of 114.21 x 76.14 um
+  (51.8%). Two rows of margin on each side give a die of 115.29 x 77.22 um.
 
-The five macros stand in one row flush with the north edge, with the tag
-array in the middle and two vertex banks on each side. Each is turned so
-that its pin edge faces a separate channel: banks 0 and 1 and the tag
-array mirrored (pins east), and banks 2 and 3 unmirrored (pins west). The
-tag array and bank 2 face each other across a shared channel of twice the
-width.
+The five macros stand in one row flush with the north edge, from west to
+east bank 0, bank 1, the tag array, bank 2 and bank 3. All are placed R0,
+with their pins on the west edge, so each pin edge faces a channel of its
+own and bank 3 closes flush with the core's east edge. Nothing is mirrored.
 
 A macro has 212 signal pins on its 33.6 um edge. Routing them south needs
 about 212 vertical tracks. Half of the M3 and M5 tracks give about 24 per
-um, so a channel needs about 9 um. We plan 10 um on each pin edge (at least
-6 um). The row then takes 5 x 8.36 + 5 x 10 = 91.8 um of the 116 um width,
-and the rest goes to halos and the margins at the west and east edges.
-Logic fills the south half and the channels, with soft blockages at the
-channel mouths if global routing overflows there.
+um, so a channel needs about 9 um (at least 6 um). The width left by the
+five macros gives (114.21 - 5 x 8.36) / 5 = 14.47 um for each channel,
+including the one west of bank 0. Logic fills the south half and the
+channels.
 
-Pins sit on the south edge on M3 and M5, grouped by interface (``upd``,
-``acc``, ``ret``, ``chg``, ``cfg`` and ``sts``, scan), with the clock pin at
-the middle of the edge. The lane has 188 pins (116 inputs including the
-clock, 72 outputs), which take about 36 um of the edge at a pitch of four
-tracks. The lane routes on M1 to M6, and its power pins are on M6.
+The lane has 188 signal pins (116 inputs including the clock, 72 outputs),
+all on M5 on the south edge. The M3 and M5 tracks are offset by a quarter
+pitch, so a mirrored lane can keep the pins of only one of the two layers on
+the top's tracks, and we chose M5. From west to east the groups are scan,
+``cfg``, ``sts``, ``chg``, ``ret``, the reset and the clock at the middle,
+``acc`` and ``upd``. The update and access groups take the east half, which
+faces the top's crossbar in every lane orientation. The lane routes on M1 to
+M6, and its power pins are the M6 straps.
 
 Top
 ~~~
 
-The top is about 246 x 216 um (planned):
+The top is 241.272 x 216.0 um (``top-place-1``):
 
-- width 2 x 116 + 10 + 2 x 2 = 246 um,
-- height 50 + 2 x 77 + 10 + 2 = 216 um.
+- width 0.432 + 2 x 115.29 + 9.828 + 0.432 = 241.272 um,
+- height 0.54 + 50.22 + 77.22 + 10.26 + 77.22 + 0.54 = 216.0 um.
 
-The lanes form a 2 x 2 block with 10 um channels (limit 12 um):
-``u_lane0`` south-west (R0), ``u_lane1`` south-east (MY), ``u_lane2``
-north-west (R0), ``u_lane3`` north-east (MY). Every lane's pins face south,
-the south lanes toward the band and the north lanes toward the horizontal
-channel.
+The lanes form a 2 x 2 block: ``u_lane0`` south-west (R0), ``u_lane1``
+south-east (MY), ``u_lane2`` north-west (R0), ``u_lane3`` north-east (MY).
+Every lane's pins face south, the south lanes toward the band and the north
+lanes toward the horizontal channel. The vertical channel is 9.828 um, the
+width nearest 10 um that keeps every pin of a mirrored lane on the top's M5
+tracks. The horizontal channel is 10.26 um, a whole number of rows. Soft
+blockages keep the placer's logic out of both channels, which carry the
+buses to the north lanes.
 
-A 50 um band along the south edge holds the top's logic and its six macros
-in data-flow order from west to east: ingress and numbering, the crossbar
-and the spill buffer in the middle, the retire-bitmap banks under their
-lanes' pins, and the egress merge at the east end. The fabric port and its
-FIFOs sit at the middle of the south edge. The spill macros are 42 um tall
-and fit the band with their halos. The band's 12,300 um2 holds about
-2,340 um2 of macros and 2,400 um2 of cells (estimate), about 38%.
+A 50.22 um band along the south edge holds the top's logic and its six
+macros. The retire banks stand in back-to-back pairs at the top of the band
+under the retire pins of the south lanes (banks 0 and 2 under ``u_lane0``,
+banks 1 and 3 under ``u_lane1``), with their pins facing out. The two spill
+macros stand east of the west pair, mirrored so that their pins face the
+crossbar, each with an 8 um channel of its own, and clear of the middle of
+the band where the fabric port's buses and the clocks come up from the
+south edge. The top's cells take 4,427.9 um2 with scan flip-flops, 32.3% of
+the 13,716.9 um2 outside the lanes and macros.
 
-============================ ===== ==== ================================
+============================ ===== ==== ===================================
 Ports                        Edge  Pins Placement
-============================ ===== ==== ================================
-``ing_*``                    west  263  M4 and M6, along the band
-``egr_*``                    east  135  M4 and M6, along the band
-``fab_*``                    south 274  middle of the edge
-``core_clk``, ``core_rst_n`` south 2    middle of the edge
-``scan_*``, ``test_mode``    south 18   beside the fabric port
-============================ ===== ==== ================================
+============================ ===== ==== ===================================
+``ing_*``                    west  263  M4 and M6, within the band
+``egr_*``                    east  135  M4 and M6, within the band
+``scan_*``, ``test_mode``    south 18   M3 and M5, 28% to 34% of the width
+``fab_req_*``                south 141  M3 and M5, 35% to 49%
+Clocks and resets            south 4    M3 and M5, 49% to 51%
+``fab_rsp_*``                south 131  M3 and M5, 51% to 65%
+============================ ===== ==== ===================================
 
 M7 and the crossbar buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip reserves one third of the M7 tracks for the tile network's
-feedthroughs. We place routing blockages in evenly spaced stripes over the
-whole outline (planned as 2 um stripes on a 6 um pitch), and top signals
-and power vias use the other two thirds. At the 64 nm pitch the outline has
-3,843 M7 tracks, of which 2,562 remain.
+feedthroughs. We place 63 routing-blockage stripes of 1.28 um every 3.84 um
+over the whole outline, which is 20 of every 60 tracks at the 64 nm pitch
+and 33.4% of the width. Top signals and power use the other two thirds, and
+no M7 strap lies inside a stripe.
 
 The buses to each north lane rise from the band, cross the south lane below
 it on M7, and drop to the pins in the horizontal channel. The estimate
@@ -525,29 +652,36 @@ below counts all lane pins, including scan and the clock:
 Item                                    Estimate
 ======================================= =================================
 Nets to one north lane                  188
-M7 tracks over one south lane (116 um)  1,812
-Free after the reservation (2/3)        1,208
+M7 tracks over one south lane (115 um)  1,801
+Free after the reservation (2/3)        1,200
 Share used by the buses                 16%
-Same, if kept under the 40 um pin span  45% of 416 tracks
 ======================================= =================================
 
-By track count the buses fit. The risk lies in the reserved stripes
-cutting the bus into 4 um groups of 62 tracks, and in the power via stacks
-that land on the lanes' M6 pins, which take a few tracks at each stack.
+The stripes cut the free tracks into groups of 40, and the M7 power straps
+take a further pair every fourth period. Global routing of the placed top
+(``top-place-1``) reported no overflow once the soft blockages were in the
+lane channels.
 
 Power grid and IR drop
 ----------------------
 
-Each level has M1 rails with M2 follow pins, and M5 and M6 straps. The
-macros' M4 power pins are joined by the M5 straps that cross them. An M8
-and M9 mesh covers the top and is joined to the lanes' M6 pins by via
-stacks through the free M7 tracks.
+Each level has M1 rails with M2 follow pins, and M5 and M6 straps on a
+5.4 um pitch. The macros' M4 power pins are joined by the M5 straps that
+cross them. The top adds an M8 and M9 mesh of 1.6 um straps on a 20 um
+pitch over the whole die. M7 straps (0.544 um, a VDD and VSS pair every
+fourth reservation period, 0.49 um clear of the stripes) carry the supply
+down to the band's M6 straps and to the lanes' M6 pins. The M6 to M7 vias
+use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
 
 Power enters on M9 from flip-chip bumps. There is one 40 um bump grid for
-each rail, with the VDD and VSS grids offset by 20 um, and the M9 straps run
-under the bump columns so that each 16 um pad has straps of its rail below
-it. The sign-off's sources sit at points on those straps under each pad.
-The outline holds about 30 bumps per rail (estimate).
+each rail, with the VDD and VSS grids offset by 20 um, and each 16 um pad
+must have M9 straps of its rail below it. The sign-off's sources sit at
+points on those straps under each pad. The outline holds about 30 bumps per
+rail (estimate).
+
+No IR run has been made at either level. The layer RC of M8 and M9 and the
+bump sources for the sign-off are not set yet, and whether the M9 straps
+lie under the pads of their rail has not been checked.
 
 The 3% static limit applies from the bump to the cell, and a lane cell sees
 the top's drop to its lane's M6 pins plus the drop inside the lane, so the
@@ -563,9 +697,10 @@ Top       2.2%  the bump points on M9, lanes as loads
 Power is estimated at about 60 mW: 30 mW for the 20 lane macros at 1.5 mW,
 8.4 mW for the top's macros (four at 1.5 mW, two 256x64 at 1.2 mW), and
 about 20 mW of logic, to be replaced by the workload's activity. That is
-about 1.1 W/mm2. A single 40 um grid shared by VDD and VSS would give each
-rail one bump per 56.6 um and put the top's drop near 2.4% (estimate), over
-its share. Each rail therefore has a grid of its own.
+about 1.15 W/mm2 over the 241 x 216 um outline. A single 40 um grid shared
+by VDD and VSS would give each rail one bump per 56.6 um and put the top's
+drop near 2.4% (estimate), over its share. Each rail therefore has a grid
+of its own.
 
 Threshold voltages
 ------------------
@@ -604,5 +739,27 @@ M7, in the router's estimates and in extraction.
 Measured figures
 ----------------
 
-Measured figures are recorded in the runs table once the first runs are
-made.
+Every figure from placement was taken with ideal clocks, without
+``repair_timing`` and with typical-only SRAM views, so it is an estimate.
+Setup figures are functional, with ``scan_en`` and ``test_mode`` held low.
+
+============================== ======================== ====================== ====================
+Figure                         Value                    Run                    Kind
+============================== ======================== ====================== ====================
+Lane cells, depth 16 / 24 / 32 11,020 / 13,653 / 16,474 ``lane-synth-depth``   synthesis
+Lane flip-flops, same depths   3,323 / 4,161 / 5,062    ``lane-synth-depth``   synthesis
+Top cells                      27,304                   ``top-place-1``        synthesis
+Lane core                      114.21 x 76.14 um, 51.8% ``lane-place-depth32`` floorplan
+Lane setup slack, SS / FF      +93.8 / +327.4 ps        ``lane-place-depth32`` placement, ideal clocks (estimate)
+Lane hold slack, SS / FF       -7.6 / -9.9 ps           ``lane-place-depth32`` placement, ideal clocks (estimate)
+Top die                        241.272 x 216.0 um       ``top-place-1``        floorplan
+Top setup slack, SS            +96.2 ps                 ``top-place-1``        placement, ideal clocks (estimate)
+Top global-route overflow      0                        ``top-place-1``        placement, ideal clocks (estimate)
+============================== ======================== ====================== ====================
+
+The top's setup figure holds once scan data between ``core_clk`` and
+``fab_clk`` into scan inputs is excluded from the functional mode. The
+placement run itself reported -545.9 ps on those paths before the exception
+was written, and the shift mode still times them. Hold repair, clock tree
+synthesis, routing, IR analysis and the flat timing check have not been
+run.
