@@ -99,7 +99,7 @@ proc ports_with_prefix {prefixes} {
 }
 
 set middle [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.2}
+place_pin -pin_name core_clk -layer M5 -location [list $middle 0.1] -pin_size {0.024 0.2}
 
 set sides [split $::env(LANE_PIN_GROUPS) |]
 set west_groups [lindex $sides 0]
