@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Slack is functional mode at
+the slow corner (SS) for setup and the worst of SS and FF for hold, with
+ideal clocks and the placer's wire estimates, so every figure here is an
+estimate until the clock tree and extraction. Area is the placed standard
+cell area that OpenROAD reports, with the design's utilization of the core.
+
+==================== ========== ========== ======== ========= ========== ===== ================= ========
+Run                  Level      Stage      WNS (ps) TNS (ps)  Hold (ps)  Over- DRC               Commit
+                                                                         flow
+==================== ========== ========== ======== ========= ========== ===== ================= ========
+lane-synth-depth     gue_lane   synthesis  --       --        --         --    not run           6b3d1c1
+lane-place-depth32   gue_lane   placement  +93.8    0         -9.9       0     not run           09d6dc6
+top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0     not run           09d6dc6
+top-place-2          gue_top    placement  +94.1    0         -14.6      0     not run           09d6dc6
+==================== ========== ========== ======== ========= ========== ===== ================= ========
+
+============================ ================================== =================================
+Run                          Area                               Instances
+============================ ================================== =================================
+lane-synth-depth             4,106 um2 at depth 32 (synthesis)  16,474 cells with the five macros
+lane-place-depth32           4,709 um2, 54% of the core         19,451 placed
+top-place-2                  42,754 um2 with the four lanes     32,771 placed, of them 4 lanes
+============================ ================================== =================================
+
+The whole engine therefore has about 4 x 19,451 + 32,767 = 110,571 placed
+instances, taps included.
+
+Records: *lane-synth-depth*, *lane-place-depth32* and *top-place-1*
+(which also covers top-place-2) in this folder.
