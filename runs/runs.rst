@@ -13,7 +13,7 @@ Run                  Level      Stage      WNS (ps) TNS (ps)  Hold (ps)  Over- D
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 lane-synth-depth     gue_lane   synthesis  --       --        --         --    not run           6b3d1c1
 lane-place-depth32   gue_lane   placement  +93.8    0         -9.9       0     not run           09d6dc6
-top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0     not run           09d6dc6
+top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0     not run           none
 top-place-2          gue_top    placement  +94.1    0         -14.6      0     not run           09d6dc6
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 
@@ -27,6 +27,9 @@ top-place-2                  42,754 um2 with the four lanes     32,771 placed, o
 
 The whole engine therefore has about 4 x 19,451 + 32,767 = 110,571 placed
 instances, taps included.
+
+top-place-1 ran on the flow's files before they were first committed,
+without the scan exception that it led to, so it has no commit of its own.
 
 Records: *lane-synth-depth*, *lane-place-depth32* and *top-place-1*
 (which also covers top-place-2) in this folder.
