@@ -40,6 +40,16 @@ load_ff = 4.0
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The bench runs the lane where it stands in the top, so the top's macros
+# need their models here too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
