@@ -15,6 +15,7 @@ lane-synth-depth     gue_lane   synthesis  --       --        --         --    n
 lane-place-depth32   gue_lane   placement  +93.8    0         -9.9       0     not run           09d6dc6
 top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0     not run           none
 top-place-2          gue_top    placement  +94.1    0         -14.6      0     not run           09d6dc6
+bench-1              gue_top    RTL bench  --       --        --         --    --                6faaa6e
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 
 ============================ ================================== =================================
@@ -31,5 +32,5 @@ instances, taps included.
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.
 
-Records: *lane-synth-depth*, *lane-place-depth32* and *top-place-1*
-(which also covers top-place-2) in this folder.
+Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
+also covers top-place-2) and *bench-1* in this folder.
