@@ -130,9 +130,11 @@ proc place_pair {insts center top} {
   }
 }
 
-# Seven rows between the band macros and the lanes: both halos then cover
-# the gap, so no row is left in it.
-set band_top [expr {$south_y - 7 * $row_height}]
+# The south lanes carry their M5 pins on the edge above the band macros,
+# whose shapes end on M4, so seven rows between them are enough. Both halos
+# cover the gap, so no row is left in it. A full 6 um channel there left
+# the band too crowded to route (2,334 overflows in global routing).
+set band_top [expr {$south_y - ceil($::env(TOP_BAND_CLEARANCE_UM) / $row_height) * $row_height}]
 place_pair [list [lindex $banks 0] [lindex $banks 2]] [lane_pin_x [lindex $lanes 0] ret_*] $band_top
 place_pair [list [lindex $banks 1] [lindex $banks 3]] [lane_pin_x [lindex $lanes 1] ret_*] $band_top
 set channel $::env(TOP_SPILL_CHANNEL_UM)

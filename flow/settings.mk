@@ -34,6 +34,7 @@ export LANE_PIN_GROUPS = scan cfg sts chg ret | acc upd
 # FLOORPLAN, TOP
 export TOP_LANE_CHANNEL_UM = 10.0
 export TOP_BAND_UM = 50.0
+export TOP_BAND_CLEARANCE_UM = 1.89
 export TOP_MACRO_CHANNEL_MIN_UM = 6.0
 export TOP_SPILL_CHANNEL_UM = 8.0
 # 20 of every 60 M7 tracks (0.064 um pitch) are the tile network's.

@@ -15,6 +15,8 @@ lane-synth-depth     gue_lane   synthesis  --       --        --         --    n
 lane-place-depth32   gue_lane   placement  +93.8    0         -9.9       0     not run           09d6dc6
 top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0     not run           none
 top-place-2          gue_top    placement  +94.1    0         -14.6      0     not run           09d6dc6
+top-place-3          gue_top    placement  +119.8   0         -14.4      2,334 not run           none
+top-place-4          gue_top    placement  +94.1    0         -14.6      0     not run           see below
 bench-1              gue_top    RTL bench  --       --        --         --    --                6faaa6e
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 
@@ -28,6 +30,12 @@ top-place-2                  42,754 um2 with the four lanes     32,771 placed, o
 
 The whole engine therefore has about 4 x 19,451 + 32,767 = 110,571 placed
 instances, taps included.
+
+top-place-3 tried a full 6 um channel between the south lanes and the band
+macros, and top-place-4 went back to seven rows (1.89 um), since the lanes'
+M5 pins are reached over the macros, whose shapes end on M4; both are in
+the record *top-place-1*. top-place-4 repeats top-place-2 exactly, and its
+commit is the one that records it.
 
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.

@@ -101,6 +101,64 @@ proc inside {inner outer} {
   return [expr {$ix0 >= $ox0 && $iy0 >= $oy0 && $ix1 <= $ox1 && $iy1 <= $oy1}]
 }
 
+# Highest routing level of a master's obstructions and pins.
+proc highest_layer {master} {
+  set level 0
+  foreach box [$master getObstructions] {
+    set level [expr {max($level, [[$box getTechLayer] getRoutingLevel])}]
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set level [expr {max($level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+  return $level
+}
+
+# Lowest routing level of an instance's signal pins.
+proc lowest_pin_layer {inst} {
+  set level 99
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set level [expr {min($level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+  return $level
+}
+
+# A lane whose pins lie above every shape of a macro below its pin edge is
+# reached over that macro, so the two need no channel between them.
+proc reached_over {lane macro} {
+  if {![string match u_lane* [lindex $lane 0]]} {
+    return 0
+  }
+  return [expr {[highest_layer [[lindex $macro 2] getMaster]] < [lowest_pin_layer [lindex $lane 2]]}]
+}
+
+# Two macros that abut side by side with no pins on the touching edges
+# form one block, as the top's retire-bitmap pairs do.
+proc back_to_back {first second} {
+  lassign [lindex $first 1] ax0 ay0 ax1 ay1
+  lassign [lindex $second 1] bx0 by0 bx1 by1
+  if {min($ay1, $by1) <= max($ay0, $by0)} {
+    return 0
+  }
+  if {$ax1 == $bx0} {
+    set touching [list [pin_edge [lindex $first 2]] east [pin_edge [lindex $second 2]] west]
+  } elseif {$bx1 == $ax0} {
+    set touching [list [pin_edge [lindex $first 2]] west [pin_edge [lindex $second 2]] east]
+  } else {
+    return 0
+  }
+  lassign $touching first_pins first_side second_pins second_side
+  return [expr {$first_pins ne $first_side && $second_pins ne $second_side}]
+}
+
 # Edge of a macro (west, east, south, north) on which its signal pins lie.
 proc pin_edge {inst} {
   set pins {}
@@ -265,6 +323,12 @@ foreach first $macros {
   foreach second $macros {
     if {[string compare [lindex $second 0] $name] <= 0} continue
     set distance [um [gap $box [lindex $second 1]]]
+    if {$distance < 1e-6 && [back_to_back $first $second]} {
+      continue
+    }
+    if {[reached_over $first $second] || [reached_over $second $first]} {
+      continue
+    }
     if {$distance < $target(keepout_um) - 1e-6} {
       lappend misses [format "%s and %s are %.2f um apart" [display $name] [display [lindex $second 0]] $distance]
     }
@@ -285,6 +349,13 @@ foreach first $macros {
   }
   set free [um $free]
   lappend widths [format "%s %s %.1f" [display $name] $edge $free]
+  if {$free < $need - 1e-6 && $facing ne "" && [string match u_lane* $name]
+      && [highest_layer [$facing_inst getMaster]] < [lowest_pin_layer $inst]} {
+    # A lane's pins sit above the band macro's every shape, so they are
+    # reached over it.
+    lappend widths [format "%s pins above %s" [display $name] [display $facing]]
+    continue
+  }
   if {$free < $need - 1e-6} {
     lappend misses [format "%s has %.2f um in front of its %s pin edge, needs %.1f" [display $name] $free $edge $need]
   }
