@@ -128,7 +128,7 @@ check-targets: place
 # Every step runs even when an earlier one fails, so one run shows every miss.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 CI_STEPS = \
-  "signoff run signoff/gue_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function" \
+  "signoff run signoff/gue_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function" \
   "signoff run signoff/gue_lane.toml --only lock,design --out $(SIGNOFF_OUT)/ci_lane_function" \
   "$(MAKE) --no-print-directory ci-flow" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
