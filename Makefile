@@ -129,7 +129,7 @@ check-targets: place
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 CI_STEPS = \
   "signoff run signoff/gue_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function" \
-  "signoff run signoff/gue_lane.toml --only lock,design --out $(SIGNOFF_OUT)/ci_lane_function" \
+  "signoff run signoff/gue_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_function" \
   "$(MAKE) --no-print-directory ci-flow" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
   "signoff run signoff/gue_lane.toml --early $(BUILD_DIR)/gue_lane/4_place.odb --out $(SIGNOFF_OUT)/ci_lane_early" \

@@ -47,7 +47,9 @@
   "spec": "doc/interface.rst",
   "model": "tb/gue_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
