@@ -19,8 +19,8 @@ The last column names the protocol model, check or bench case that covers
 each row. Both protocol models have been run and report no error, and each
 mutant named below fails as it must (*Protocol models*, "Results" and
 "Mutants and counterexamples"). The four-state reset check (``make
-fourstate``) has been run on the RTL. The bench cases are written, and
-their results are kept in the runs table. No IR run and no gate-level
+fourstate``) has been run on the RTL. Every bench case named
+below passed in run *bench-1* (all twelve runs of the bench on the RTL). No IR run and no gate-level
 simulation from preset memory contents has been made.
 
 .. list-table::
@@ -42,8 +42,7 @@ simulation from preset memory contents has been made.
        whose predecessor retires as it enters the queue, or a cycle
        before, enters ready.
      - Pipeline model, mutant without the enter-ready rule fails. Message
-       model likewise. Bench case written (conflicts), results in the runs
-       table.
+       model likewise. Bench case written (conflicts), passed in bench-1.
    * - 2
      - A line idle for a full 12-bit wrap holds a number that a new
        pending update reuses. Two updates of the line wait on each other
@@ -52,8 +51,7 @@ simulation from preset memory contents has been made.
      - Liveness matches number and line, against older pending updates
        only. A reused number causes at most a false wait.
      - Message model and pipeline model, mutants with liveness by number
-       alone deadlock. Bench case written (wrap), results in the runs
-       table.
+       alone deadlock. Bench case written (wrap), passed in bench-1.
    * - 3
      - After a burst fills a spill region, each beat needs a spill write
        and a refill read on a single-port array, so throughput stays at
@@ -62,8 +60,7 @@ simulation from preset memory contents has been made.
      - Refill reads first. Beats for a refilling lane wait until its
        region is empty (at most 64 cycles). A beat needing two spill
        writes stalls.
-     - Bench case written (spill, return to one beat per cycle), results
-       in the runs table.
+     - Bench case written (spill, return to one beat per cycle), passed in bench-1.
    * - 4
      - A fence after twelve updates waits for the head to pass a word
        whose other numbers are handed out only behind the fence, so
@@ -72,7 +69,7 @@ simulation from preset memory contents has been made.
      - Fences wait for the outstanding count to reach zero. Dropped
        updates take no number.
      - Message model, mutant with a word-granular head deadlocks. Bench
-       case written (registers), results in the runs table.
+       case written (registers), passed in bench-1.
    * - 5
      - At four updates per cycle each bitmap bank is written every cycle,
        and a clear per word and pass needs 17 writes in 16 cycles (3.76
@@ -81,14 +78,14 @@ simulation from preset memory contents has been made.
      - No clear write. The first write to a word in a pass writes the
        whole word (row 16).
      - Bench case written (workload, 8,800 updates held to 3.99 per
-       cycle), results in the runs table.
+       cycle), passed in bench-1.
    * - 6
      - ``egr_ready`` low for 200 cycles under changing updates leaves
        about 800 changed IDs with nowhere to go.
      - Serious
      - A changed-ID buffer of ``CQ_DEPTH + 16`` per lane, with an entry
        reserved before a fresh update issues.
-     - Bench case written (backpressure), results in the runs table.
+     - Bench case written (backpressure), passed in bench-1.
    * - 7
      - Memories keep their contents through reset. From all ones each
        bitmap word looks retired, and unwritten tag rows give an unknown
@@ -100,7 +97,7 @@ simulation from preset memory contents has been made.
      - Four-state reset check, X after reset: run. It found
        ``fab_rsp_load`` unknown after reset, now reset to 0. Gate
        simulation from all-ones and random memories: not yet run. Bench
-       case written (core_reset), results in the runs table.
+       case written (core_reset), passed in bench-1.
    * - 8
      - ``ing_ready`` from a synchronously reset flip-flop is still high at
        the edge after ``core_rst_n`` falls, and the beat is counted as
@@ -109,8 +106,7 @@ simulation from preset memory contents has been made.
      - Each ready output is gated by a flag that its own domain's reset
        clears without a clock edge. The minimum reset length covers the
        synchronizers and the FIFO clear.
-     - Bench case written (core_reset, fabric_reset, both_resets), results
-       in the runs table.
+     - Bench case written (core_reset, fabric_reset, both_resets), passed in bench-1.
    * - 9
      - A load writes a vertex in S6, and an update issued a cycle later
        reads the old value and finds no live tag. The result is neither
@@ -119,7 +115,7 @@ simulation from preset memory contents has been made.
      - S0 holds an update whose line has an access in flight, and the
        reverse. The order is free.
      - Message model and pipeline model, mutants without the access hold
-       fail. Bench case written (fabric), results in the runs table.
+       fail. Bench case written (fabric), passed in bench-1.
    * - 10
      - VDD and VSS on one 40 um bump grid give each rail a bump per 56.6
        um, and the top's drop comes to about 2.4% (estimate), over its
@@ -137,8 +133,7 @@ simulation from preset memory contents has been made.
      - A selected replay is in the match from its selection until its
        write-back is visible.
      - Pipeline model and message model, mutants with the replay left out
-       of the match fail. Bench case written (conflicts), results in the
-       runs table.
+       of the match fail. Bench case written (conflicts), passed in bench-1.
    * - 12
      - A fence does not wait for fabric loads, so a load accepted before
        the fence can overwrite updates behind it.
@@ -146,21 +141,21 @@ simulation from preset memory contents has been made.
      - A load's response is sent once its write is visible in all four
        lanes. Software collects every load response before sending updates
        that must follow the loads.
-     - Bench case written (fabric), results in the runs table.
+     - Bench case written (fabric), passed in bench-1.
    * - 13
      - A write of ``VERTEX_BASE`` gives changed IDs still on their way out
        the new base, and the reply can overtake them.
      - Serious
      - The fence also waits until every changed-ID path, from the lane's
        pin register to the egress merge, is empty.
-     - Bench case written (backpressure), results in the runs table.
+     - Bench case written (backpressure), passed in bench-1.
    * - 14
      - A fabric reset alone drops ``ing_ready`` without a clock edge while
        the core runs, so a beat is taken twice or lost.
      - Serious
      - ``ing_ready`` is gated asynchronously only by ``core_rst_n``.
        ``fab_rst_n`` reaches the core through a synchronizer.
-     - Bench case written (fabric_reset), results in the runs table. It
+     - Bench case written (fabric_reset), passed in bench-1. It
        resets at random points of a full-rate stream, not in each cycle of
        a beat.
    * - 15
@@ -169,7 +164,7 @@ simulation from preset memory contents has been made.
      - Serious
      - The port stays closed until every access taken by the core side has
        finished and its response has been discarded.
-     - Bench case written (fabric_reset), results in the runs table.
+     - Bench case written (fabric_reset), passed in bench-1.
    * - 16
      - A one-bit pass marker per word and bank matches again after two
        wraps. A bank word written two passes ago reads as retired, and the
@@ -177,7 +172,7 @@ simulation from preset memory contents has been made.
      - Serious
      - A written flag per word and bank, cleared when the head leaves the
        word.
-     - Bench case written (wrap), results in the runs table. It covers two
+     - Bench case written (wrap), passed in bench-1. It covers two
        wraps and a lane that retires nothing in two words, not three
        wraps.
    * - 17
@@ -189,8 +184,7 @@ simulation from preset memory contents has been made.
        drain reads after the load's write. No forwarding. The model checks
        a hold to S7, one stage longer.
      - Pipeline model, mutant without the drain hold fails. Bench case
-       written (fabric, a drain right behind a load of its group), results
-       in the runs table.
+       written (fabric, a drain right behind a load of its group), passed in bench-1.
    * - 18
      - The plan gave one to two cycles from a retire to the woken update's
        read. A stale update that enters ready because its owner retired
