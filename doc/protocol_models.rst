@@ -224,7 +224,7 @@ found and one simplification.
   cycle 10. A run with the limit set to 2 fails on this trace. A run with
   the limit set to 3 found no error in 60 s but was not run to the end.
   Note that the queue in the model has two entries, so this says nothing
-  about many ready entries in a queue of 24.
+  about many ready entries in a queue of 32.
 
 Decisions for the specification
 -------------------------------
@@ -255,7 +255,7 @@ that the specification must state and the RTL must follow.
   but it was not checked.
 - A sequence number comes back to the lane only after its earlier update
   has left the cycle after S6. The message model assumes this, and the
-  retire latency through the top and the window of 4,032 numbers
+  retire latency through the top and the sequence window (about 4,000 numbers)
   guarantee it.
 - A fence waits for the count of outstanding updates to reach zero, not
   for the head pointer.
@@ -263,8 +263,8 @@ that the specification must state and the RTL must follow.
 What was not checked
 --------------------
 
-- Sizes: a queue of 2 entries instead of 24, a 2-bit sequence number with
-  a window of 3 instead of 12 bits with 4,032, two lines, one lane.
+- Sizes: a queue of 2 entries instead of 32, a 2-bit sequence number with
+  a window of 3 instead of 12 bits with a window of about 4,000, two lines, one lane.
 - The pipeline model allows one arrival per cycle, accesses to line 0
   only and at most two accesses in the lane. The message model allows one
   access at a time.
