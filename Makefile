@@ -18,14 +18,14 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # DESIGN
 ifeq ($(LEVEL),gue_lane)
-RTL_DIRS ?= rtl/common rtl/lane
-BLACK_BOXES ?=
+RTL_DIRS := rtl/common rtl/lane
+BLACK_BOXES :=
 LEVEL_SHORT := lane
 LEVEL_VIEWS :=
 MACRO_CHANNEL_MIN_UM := $(LANE_CHANNEL_MIN_UM)
 else ifeq ($(LEVEL),gue_top)
-RTL_DIRS ?= rtl/common rtl/lane rtl/top
-BLACK_BOXES ?= gue_lane
+RTL_DIRS := rtl/common rtl/lane rtl/top
+BLACK_BOXES := gue_lane
 LEVEL_SHORT := top
 MACRO_CHANNEL_MIN_UM := $(TOP_MACRO_CHANNEL_MIN_UM)
 LEVEL_VIEWS = $(LANE_DIR)/gue_lane.lef $(LANE_DIR)/gue_lane_SS.lib $(LANE_DIR)/gue_lane_FF.lib
@@ -126,16 +126,18 @@ check-targets: place
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, so one run shows every miss.
+# The flow exports GUE_TEST_PINS to leave scan_en and test_mode free for
+# repair; sign-off must read the SDC as the chip runs, so it is unset there.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 CI_STEPS = \
-  "signoff run signoff/gue_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function" \
-  "signoff run signoff/gue_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_function" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_function" \
   "$(MAKE) --no-print-directory ci-flow" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
-  "signoff run signoff/gue_lane.toml --early $(BUILD_DIR)/gue_lane/4_place.odb --out $(SIGNOFF_OUT)/ci_lane_early" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --early $(BUILD_DIR)/gue_lane/4_place.odb --out $(SIGNOFF_OUT)/ci_lane_early" \
   "$(MAKE) --no-print-directory lane-views" \
   "$(MAKE) --no-print-directory synth LEVEL=gue_top" \
-  "signoff run signoff/gue_top.toml --early $(BUILD_DIR)/gue_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --early $(BUILD_DIR)/gue_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early" \
   "$(MAKE) --no-print-directory fourstate FOURSTATE_VIEWS=rtl"
 
 ci:
