@@ -669,6 +669,7 @@ class gue_tb_env;
     int depth;
     int hot;
     int second;
+    int other;
     int burst;
     longint burst_end;
     longint recovery;
@@ -679,8 +680,10 @@ class gue_tb_env;
     load_groups_fp(0, 1024);
     reserve(8);
     reserve(12);
+    reserve(16);
     hot = group_vertex_in_lane(10'd8, 2'd0);
     second = group_vertex_in_lane(10'd12, 2'd0);
+    other = group_vertex_in_lane(10'd16, 2'd1);
 
     // conflict burst on lane 0, one of its updates in every beat
     burst = depth + 8 + 64 + 40;
@@ -717,6 +720,12 @@ class gue_tb_env;
     for (int beat = 0; beat < 60; beat++)
       push_updates({vertex_id(hot), vertex_id(second), vertex_id(hot), vertex_id(second)},
                    {ordered_contribution(), ordered_contribution(), ordered_contribution(), ordered_contribution()}, 4'hF);
+    push_stream(100);
+
+    // bursts on lanes 0 and 1 together, so that two spill regions hold
+    // entries at the same time and a refill must read the right one
+    for (int beat = 0; beat < 2 * burst; beat++)
+      push_group_with(fresh_group(), (beat % 2) ? other : hot, 4'hF);
     push_stream(100);
 
     // fence right behind a burst

@@ -677,11 +677,12 @@ module gue_lane #(
   assign tag_wr_addr = init_done ? s2_index[11:5] : init_row;
   assign tag_wr_data = init_done ? {4{claim_word}} : '0;
 
+  // The tag field is decoded field by field. A variable part-select here
+  // comes out of Yosys as a select with a negative start, which Verilator
+  // reads wrongly in the netlists that the sign-off simulations build.
   always_comb begin
-    tag_wr_mask = '1;
-    if (init_done) begin
-      tag_wr_mask = '0;
-      tag_wr_mask[16*s2_index[4:3] +: 16] = '1;
+    for (int field = 0; field < 4; field++) begin
+      tag_wr_mask[16*field +: 16] = {16{~init_done | (s2_index[4:3] == 2'(field))}};
     end
   end
 
