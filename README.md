@@ -35,7 +35,7 @@ constraint checks.
 | Hold slack at FF >= 0 | lane -9.9 ps, top -14.6 ps (not yet repaired) | lane-place-depth32, top-place-2 |
 | Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | bench-1 (`+test=workload`) |
 | Self-checking bench passes | 12 of 12 runs, 6 s of simulation | bench-1 |
-| Mutants caught (26 of 30, 14 of 20 in control) | not measured: the bench fails on the RTL as Yosys reads it | signoff/pending |
+| Mutants caught (26 of 30, 14 of 20 in control) | 25 of 30 (open), control passes | `signoff run --only bench,mutants` at 070afe1 |
 | Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% | lane-place-depth32 (`make check-targets`) |
 | Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-place-2 |
 | One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-place-2 |
@@ -65,10 +65,13 @@ Closed (for this stage):
 
 Open:
 
-- Mutants: signoff runs the bench first on the RTL as Yosys reads it, and
-  six of the twelve runs fail there (fences, drains and changed IDs
-  diverge). The cause is not yet found, so no mutant has been judged. The
-  item stands in signoff/pending. Coverage is not yet in CI.
+- Mutants: 25 of 30 caught over all modules, one short of the bar; the five
+  survivors (three in the conflict queue, two in the spill buffer) need
+  sharper bench cases and stand in signoff/pending. Control mutants pass.
+  Coverage is not yet in CI.
+- Placement figures come from the RTL before commit 070afe1, which only
+  rewrote the owner-tag write mask as an equal decode; the levels have not
+  been placed again since.
 - Clock trees, routing, GDS, IR drop, the hand-off views and a whole
   `signoff run` at either level.
 - Hold repair, and the flow-mode slack with the test pins free (the
