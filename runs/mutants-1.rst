@@ -37,9 +37,12 @@ Survivors over all modules:
 
 - ``gue_spill_ctrl.sv:114``: the drain flag's condition stuck at 1.
 - ``gue_spill_ram.sv:11``: address bit 6 of the low spill macro stuck at 0.
-  A second spill burst on lanes 0 and 1 together was added to the spill
-  run, and the mutant still survived, so the two regions probably never
-  held live entries at the same offset.
+  Bursts on lanes 0 and 1 together were added to the spill run, first
+  after the lane-0 burst and then right after reset, where both regions
+  start at their first entry. The mutant survived both, so the two regions
+  probably never held live entries at the same offset at the same time;
+  the spill control's own timing of the two lanes has to be read to build
+  that case.
 - ``gue_conflict_queue.sv:141``: the load enable of a registered line
   compare inverted.
 - ``gue_conflict_queue.sv:119``: the wake condition stuck at 1.

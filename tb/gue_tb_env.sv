@@ -672,6 +672,7 @@ class gue_tb_env;
     int other;
     int burst;
     longint burst_end;
+    longint last_hot;
     longint recovery;
 
     setup_engine(OP_FADD);
@@ -685,10 +686,11 @@ class gue_tb_env;
     second = group_vertex_in_lane(10'd12, 2'd0);
     other = group_vertex_in_lane(10'd16, 2'd1);
 
-    // conflict burst on lane 0, one of its updates in every beat
+    // conflict bursts on lanes 0 and 1 right after reset, one hot update in
+    // every beat, so that both spill regions fill from their first entry on
     burst = depth + 8 + 64 + 40;
-    for (int beat = 0; beat < burst; beat++)
-      push_group_with(fresh_group(), hot, 4'hF);
+    for (int beat = 0; beat < 2 * burst; beat++)
+      push_group_with(fresh_group(), (beat % 2) ? other : hot, 4'hF);
     push_stream(700);
     while (ingress_queue.size() > 700) begin
       @(posedge vif.core_clk);
@@ -702,13 +704,14 @@ class gue_tb_env;
     wait_changes(20000);
     recovery = full_rate_start - burst_end;
     $display("FIGURE spill_recovery_cycles %0d", recovery);
-    $display("INFO spill: depth %0d, burst of %0d ends at cycle %0d, last hot ID at cycle %0d, four updates per cycle from cycle %0d",
-             depth, burst, burst_end, change_cycle[hot], full_rate_start);
+    last_hot = (change_cycle[hot] > change_cycle[other]) ? change_cycle[hot] : change_cycle[other];
+    $display("INFO spill: depth %0d, bursts of %0d end at cycle %0d, last hot ID at cycle %0d, four updates per cycle from cycle %0d",
+             depth, burst, burst_end, last_hot, full_rate_start);
     if (full_rate_start < 0)
       model.error("ingress never returned to one beat per cycle after the conflict burst");
-    else if (full_rate_start > change_cycle[hot] + 64)
-      model.error($sformatf("ingress returned to one beat per cycle at cycle %0d, more than 64 cycles after the hot vertex's last ID (cycle %0d)",
-                            full_rate_start, change_cycle[hot]));
+    else if (full_rate_start > last_hot + 64)
+      model.error($sformatf("ingress returned to one beat per cycle at cycle %0d, more than 64 cycles after the hot vertices' last ID (cycle %0d)",
+                            full_rate_start, last_hot));
     read_register(REG_SPILLED, value);
     expect_true(value > 0, "SPILLED is zero after a conflict burst longer than queue and skid buffer");
 
