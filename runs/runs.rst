@@ -19,6 +19,7 @@ top-place-3          gue_top    placement  +119.8   0         -14.4      2,334 n
 top-place-4          gue_top    placement  +94.1    0         -14.6      0     not run           see below
 bench-1              gue_top    RTL bench  --       --        --         --    --                6faaa6e
 mutants-1            gue_top    mutants    --       --        --         --    --                070afe1
+mutants-2            gue_top    mutants    --       --        --         --    --                see below
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 
 ============================ ================================== =================================
@@ -38,8 +39,10 @@ M5 pins are reached over the macros, whose shapes end on M4; both are in
 the record *top-place-1*. top-place-4 repeats top-place-2 exactly, and its
 commit is the one that records it.
 
+mutants-2 ran on the bench of the commit that adds its record.
+
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.
 
 Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
-also covers top-place-2) *bench-1* and *mutants-1* in this folder.
+also covers top-place-2) *bench-1*, *mutants-1* and *mutants-2* in this folder.

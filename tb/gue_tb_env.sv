@@ -7,12 +7,16 @@ class gue_tb_env;
   localparam int  CORE_READY_CYCLES  = 140;
   localparam int  FAB_READY_CYCLES   = 8;
   localparam int  ERROR_LIMIT        = 10;
+  localparam int  SPILL_HELD_SLACK   = 8;     // lanes that fill a few beats apart
+  localparam int  ACCESS_BESIDE_CHAIN_CYCLES = 1000;
 
   typedef struct packed {
     logic         beat_type;
     logic [3:0]   mask;
     logic [255:0] data;
   } beat_t;
+
+  typedef int index_list_t [$];
 
   typedef struct packed {
     logic         load;
@@ -467,6 +471,11 @@ class gue_tb_env;
     return random_fp32(-8, 8, 45);
   endfunction
 
+  // FP32 contributions that change every loaded vertex they are added to.
+  function logic [31:0] changing_contribution();
+    return random_fp32(-1, 1, 0);
+  endfunction
+
   function logic [31:0] integer_contribution();
     if (random_chance(10))
       return 32'd0;
@@ -537,6 +546,29 @@ class gue_tb_env;
     push_updates(ids, values, extra_mask);
   endtask
 
+  // Exactly the given number of updates on groups 0 to 63, in beats with
+  // random masks.
+  task push_counted_updates(int count);
+    logic [3:0][31:0] ids;
+    logic [3:0][31:0] values;
+    logic [3:0] mask;
+    int sent;
+
+    sent = 0;
+    while (sent < count) begin
+      mask = 4'(random32());
+      for (int slot = 0; slot < 4; slot++) begin
+        if (sent >= count)
+          mask[slot] = 1'b0;
+        if (mask[slot])
+          sent++;
+        ids[slot] = vertex_id(int'(random_below(256)));
+        values[slot] = integer_contribution();
+      end
+      push_updates(ids, values, mask);
+    end
+  endtask
+
   task push_empty_beats(int beats);
     for (int beat = 0; beat < beats; beat++)
       push_updates('0, '0, 4'd0);
@@ -604,7 +636,7 @@ class gue_tb_env;
     end
     push_stream(20);
 
-    // four updates of one vertex in every beat
+    // four updates of one vertex in every beat (no tag bypass)
     index = 4 * 4 + 1;
     for (int beat = 0; beat < 10; beat++) begin
       for (int slot = 0; slot < 4; slot++) begin
@@ -616,6 +648,7 @@ class gue_tb_env;
     push_stream(20);
 
     // same line again after 1 to 8 issues, same vertex or the other slot
+    // (no enter-ready, not pending after S6)
     for (int spacing = 1; spacing <= 8; spacing++) begin
       for (int variant = 0; variant < 2; variant++) begin
         spaced = 6 + 2 * (spacing - 1);
@@ -629,7 +662,8 @@ class gue_tb_env;
     end
 
     // A in write-back, B waiting on A, C fresh behind: one vertex, with empty
-    // beats setting the distance of C
+    // beats setting the distance of C (replay not pending, replay in S1 not
+    // pending)
     index = 4 * 24 + 2;
     for (int spacing = 0; spacing <= 9; spacing++) begin
       push_single_update(index, ordered_contribution());
@@ -671,6 +705,7 @@ class gue_tb_env;
     int second;
     int other;
     int burst;
+    int capacity;
     longint burst_end;
     longint last_hot;
     longint recovery;
@@ -737,7 +772,68 @@ class gue_tb_env;
     fence();
     push_stream(50);
     wait_ingress_idle(100000);
+
+    // Both regions of a pair filled to the last entry while egress is held,
+    // so that every offset is live in both at once
+    held_capacity(capacity);
+    fill_regions_held(0, 1, capacity);
+    fill_regions_held(2, 3, capacity);
     verify_touched();
+  endtask
+
+  // Beats taken while egr_ready is low, with one update for every lane in
+  // each beat. The lanes fill together, and the first beat that needs spill
+  // writes for two of them is held.
+  task held_capacity(output int capacity);
+    logic [3:0][31:0] values;
+    longint accepted_before;
+
+    egress_ready_percent = 0;
+    accepted_before = accepted_beats;
+    for (int beat = 0; beat < 200; beat++) begin
+      for (int slot = 0; slot < 4; slot++)
+        values[slot] = changing_contribution();
+      push_group_updates(fresh_group(), values);
+    end
+    wait_core(400);
+    capacity = int'(accepted_beats - accepted_before);
+    egress_ready_percent = 100;
+    wait_ingress_idle(40000);
+    wait_changes(20000);
+  endtask
+
+  // With egress held the lanes take no update once their own buffers are
+  // full. Beats that alternate between two lanes, one update each, must then
+  // go on into both spill regions until each holds 64 entries.
+  task fill_regions_held(int lane_a, int lane_b, int capacity);
+    logic [3:0][31:0] ids;
+    logic [3:0][31:0] values;
+    longint accepted_before;
+    int taken;
+    int vertex;
+    int lane;
+
+    egress_ready_percent = 0;
+    accepted_before = accepted_beats;
+    for (int beat = 0; beat < 2 * (capacity + 64) + 40; beat++) begin
+      lane = (beat % 2) ? lane_b : lane_a;
+      vertex = group_vertex_in_lane(10'(fresh_group()), 2'(lane));
+      ids = '0;
+      values = '0;
+      ids[beat % 4] = vertex_id(vertex);
+      values[beat % 4] = changing_contribution();
+      push_updates(ids, values, 4'(1 << (beat % 4)));
+    end
+    wait_core(600);
+    taken = int'(accepted_beats - accepted_before);
+    $display("INFO spill: %0d beats for lanes %0d and %0d taken while egr_ready was low (one update for all lanes: %0d)",
+             taken, lane_a, lane_b, capacity);
+    expect_true(taken >= 2 * (capacity + 64) - SPILL_HELD_SLACK,
+                $sformatf("lanes %0d and %0d took %0d beats while egr_ready was low, expected at least %0d with both spill regions full",
+                          lane_a, lane_b, taken, 2 * (capacity + 64) - SPILL_HELD_SLACK));
+    egress_ready_percent = 100;
+    wait_ingress_idle(40000);
+    wait_changes(20000);
   endtask
 
   // OPERATIONS
@@ -864,9 +960,7 @@ class gue_tb_env;
     int counts [] = '{1, 2, 3, 5, 7, 13, 31, 63, 64, 65, 100, 127, 129, 200};
     logic [3:0][31:0] ids;
     logic [3:0][31:0] values;
-    logic [3:0] mask;
     logic [31:0] value;
-    int sent;
     int target;
 
     // reset values, unknown addresses and read-only registers
@@ -896,19 +990,15 @@ class gue_tb_env;
     // fences after update counts that are not multiples of 64
     load_groups_int(0, 64);
     foreach (counts[position]) begin
-      sent = 0;
-      while (sent < counts[position]) begin
-        mask = 4'(random32());
-        for (int slot = 0; slot < 4; slot++) begin
-          if (sent >= counts[position])
-            mask[slot] = 1'b0;
-          if (mask[slot])
-            sent++;
-          ids[slot] = vertex_id(int'(random_below(256)));
-          values[slot] = integer_contribution();
-        end
-        push_updates(ids, values, mask);
-      end
+      push_counted_updates(counts[position]);
+      read_register(REG_UPDATES, value);
+    end
+
+    // word head: a fence right behind the only number of a 64-number word
+    for (int round = 0; round < 3; round++) begin
+      push_counted_updates((64 - int'(model.count_updates % 64)) % 64 + 64 * round);
+      read_register(REG_UPDATES, value);
+      push_counted_updates(1);
       read_register(REG_UPDATES, value);
     end
 
@@ -1050,7 +1140,8 @@ class gue_tb_env;
           push_access(1'b0, group, 128'd0);
       end
 
-      // a load phase: fence, load, drain behind the load, collect
+      // a load phase: fence, load, drain behind the load, collect (no drain
+      // hold)
       if (round % 4 == 3) begin
         wait_ingress_idle(40000);
         fence();
@@ -1067,10 +1158,95 @@ class gue_tb_env;
     end
     wait_ingress_idle(40000);
     wait_fabric_idle(40000);
-    fabric_idle_percent = 0;
-    response_ready_percent = 100;
-    ingress_idle_percent = 0;
-    egress_ready_percent = 100;
+    calm_flow();
+
+    // directed cases on groups that the random part leaves alone
+    write_register(REG_OP, {30'd0, OP_IADD});
+    load_groups_int(100, 16);
+    updates_behind_drains(100);
+    loads_beside_updates(104);
+    accesses_beside_chains(110, 112);
+  endtask
+
+  // Each offset moves a burst of drains of one group against two updates of
+  // every vertex of the group. Where the drains arrive first, the first
+  // update waits at the head of its lane's buffer while they pass and the
+  // second goes stale on it. Its wake must come from the first update, not
+  // from the last drain, which went down the pipeline beside it.
+  task updates_behind_drains(int group);
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int drain = 0; drain < 8; drain++)
+        push_access(1'b0, group, 128'd0);
+      wait_core(offset);
+      push_group_updates(group, {integer_contribution() | 32'd1, integer_contribution() | 32'd1,
+                                 integer_contribution() | 32'd1, integer_contribution() | 32'd1});
+      push_group_updates(group, {integer_contribution() | 32'd1, integer_contribution() | 32'd1,
+                                 integer_contribution() | 32'd1, integer_contribution() | 32'd1});
+      wait_ingress_idle(4000);
+      wait_fabric_idle(4000);
+      wait_changes(4000);
+    end
+  endtask
+
+  // Loads of a group while updates of the other group of the same lines are
+  // in flight, the load arriving at each distance from them, and a drain
+  // right behind every load (no access hold, no drain hold).
+  task loads_beside_updates(int group);
+    logic [3:0][31:0] values;
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int beat = 0; beat < 3; beat++) begin
+        for (int slot = 0; slot < 4; slot++)
+          values[slot] = integer_contribution();
+        push_group_updates(group ^ 1, values);
+      end
+      wait_core(offset);
+      push_access(1'b1, group, {random32(), random32(), random32(), random32()});
+      push_access(1'b0, group, 128'd0);
+      push_access(1'b0, group ^ 1, 128'd0);
+      wait_ingress_idle(4000);
+      wait_fabric_idle(4000);
+      wait_changes(4000);
+    end
+  endtask
+
+  // Accesses of an idle group must be answered while every lane replays a
+  // chain of one hot vertex, since no update of their lines is queued. Each
+  // drain waits behind a load of its group first, so that it is held at the
+  // head of the lane's access buffer. The chains are fed, and every queue
+  // stays full, until the last response arrives.
+  task accesses_beside_chains(int hot, int idle);
+    logic [3:0][31:0] values;
+    int cycles;
+
+    for (int beat = 0; beat < 80; beat++) begin
+      for (int slot = 0; slot < 4; slot++)
+        values[slot] = integer_contribution() | 32'd1;
+      push_group_updates(hot, values);
+    end
+    while (ingress_queue.size() > 8)
+      @(posedge vif.core_clk);
+    for (int pair = 0; pair < 8; pair++) begin
+      push_access(1'b1, idle, {random32(), random32(), random32(), random32()});
+      push_access(1'b0, idle, 128'd0);
+    end
+    cycles = 0;
+    while (fabric_queue.size() > 0 || fabric_presenting || model.accesses.size() > 0) begin
+      if (ingress_queue.size() < 8) begin
+        for (int slot = 0; slot < 4; slot++)
+          values[slot] = integer_contribution() | 32'd1;
+        push_group_updates(hot, values);
+      end
+      @(posedge vif.core_clk);
+      if (++cycles == ACCESS_BESIDE_CHAIN_CYCLES) begin
+        model.error($sformatf("accesses of idle group %03h not answered within %0d cycles beside chains of group %03h",
+                              idle, cycles, hot));
+        break;
+      end
+    end
+    $display("INFO fabric: 16 accesses of an idle group answered in %0d core cycles beside hot chains", cycles);
+    wait_ingress_idle(40000);
+    wait_fabric_idle(40000);
+    wait_changes(20000);
   endtask
 
   // SEQUENCE WRAPS
@@ -1092,7 +1268,9 @@ class gue_tb_env;
     load_groups_int(0, 1024);
 
     // Vertices left idle for a whole pass, then hit by a same-line pair
-    // whose numbers straddle their old number.
+    // whose numbers straddle their old number. In the first variant the
+    // second of the pair carries the number in the tag (number only, in the
+    // pipeline).
     for (int special = 0; special < 24; special++) begin
       reserve(64 + 2 * special);
       vertex = group_vertex_in_lane(10'(64 + 2 * special), 2'(special % 4));
@@ -1149,6 +1327,139 @@ class gue_tb_env;
     end
     wait_ingress_idle(100000);
     read_register(REG_UPDATES, ids[0]);
+    tags_across_wrap();
+  endtask
+
+  // Updates of one lane only, packed four to a beat in the given order.
+  task push_lane_updates(index_list_t indices);
+    logic [3:0][31:0] ids;
+    logic [3:0][31:0] values;
+    logic [3:0] mask;
+    int slot;
+
+    slot = 0;
+    mask = '0;
+    foreach (indices[position]) begin
+      ids[slot] = vertex_id(indices[position]);
+      values[slot] = integer_contribution() | 32'd1;
+      mask[slot] = 1'b1;
+      slot++;
+      if (slot == 4 || position == indices.size() - 1) begin
+        push_updates(ids, values, mask);
+        slot = 0;
+        mask = '0;
+      end
+    end
+  endtask
+
+  // Vertices of one lane that fill its queue entries 0 to 7 with a chain of
+  // stale updates on one line. The update of another line in the middle
+  // shifts the chain against its own first replay, so that the next update
+  // of the lane is written into entry 8 and the one after it follows in the
+  // next cycle, with no replay between them.
+  task chain_filling_queue(int group, int lane, output index_list_t indices);
+    int chained;
+
+    chained = group_vertex_in_lane(10'(group), 2'(lane));
+    indices.delete();
+    for (int step = 0; step < 12; step++) begin
+      if (step == 5)
+        indices.push_back(group_vertex_in_lane(10'(fresh_group()), 2'(lane)));
+      else
+        indices.push_back(chained);
+    end
+  endtask
+
+  // TAGS ACROSS A WRAP
+  // In every lane, update P leaves its number X in the tag of line F and its
+  // payload in queue entry 8. One pass of numbers later the same chain on
+  // line E writes its next update, numbered X again, into that entry, and an
+  // update of F follows in the next cycle. X on E must not count as live for
+  // F, or F waits for a number that never retires on its line (number only).
+  // Readers of a line whose tag holds their own number from the last pass
+  // follow, each with a second update of its line right behind (reader
+  // counted).
+  task tags_across_wrap();
+    int chain_group [4];
+    int tagged_group [4];
+    int owner_group [4];
+    int reader_group [4];
+    index_list_t indices;
+    int first;
+    int number;
+    int group;
+    logic [3:0] mask;
+    logic [3:0][31:0] ids;
+    logic [3:0][31:0] values;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      chain_group[lane] = 600 + 8 * lane;
+      tagged_group[lane] = 602 + 8 * lane;
+      owner_group[lane] = 604 + 8 * lane;
+      reader_group[lane] = 606 + 8 * lane;
+      reserve(chain_group[lane]);
+      reserve(tagged_group[lane]);
+      reserve(owner_group[lane]);
+      reserve(reader_group[lane]);
+    end
+    fence();
+    first = int'(model.count_updates);
+    number = first;
+
+    // P behind its chain, one lane at a time on an idle engine, and two
+    // updates of the next lane so that both passes take the same numbers
+    for (int lane = 0; lane < 4; lane++) begin
+      chain_filling_queue(chain_group[lane], lane, indices);
+      indices.push_back(group_vertex_in_lane(10'(tagged_group[lane]), 2'(lane)));
+      number += indices.size() + 2;
+      push_lane_updates(indices);
+      indices.delete();
+      indices.push_back(group_vertex_in_lane(10'(fresh_group()), 2'((lane + 1) % 4)));
+      indices.push_back(group_vertex_in_lane(10'(fresh_group()), 2'((lane + 1) % 4)));
+      push_lane_updates(indices);
+      wait_ingress_idle(4000);
+      wait_core(200);
+    end
+
+    // readers' tags
+    for (int lane = 0; lane < 4; lane++)
+      ids[lane] = vertex_id(group_vertex_in_lane(10'(reader_group[lane]), 2'(lane)));
+    push_updates(ids, {integer_contribution(), integer_contribution(), integer_contribution(), integer_contribution()}, 4'hF);
+    number += 4;
+
+    // rest of the pass
+    while (number < first + 4096) begin
+      group = fresh_group();
+      mask = 4'hF;
+      if (first + 4096 - number < 4)
+        mask = 4'((1 << (first + 4096 - number)) - 1);
+      for (int slot = 0; slot < 4; slot++) begin
+        ids[slot] = vertex_id(4 * group + slot);
+        values[slot] = integer_contribution();
+      end
+      push_updates(ids, values, mask);
+      number += $countones(mask);
+    end
+    wait_ingress_idle(40000);
+    wait_core(200);
+
+    // X again on line E, then two updates of F
+    for (int lane = 0; lane < 4; lane++) begin
+      chain_filling_queue(owner_group[lane], lane, indices);
+      indices.push_back(group_vertex_in_lane(10'(owner_group[lane]), 2'(lane)));
+      indices.push_back(group_vertex_in_lane(10'(tagged_group[lane]), 2'(lane)));
+      indices.push_back(group_vertex_in_lane(10'(tagged_group[lane]), 2'(lane)));
+      push_lane_updates(indices);
+      wait_ingress_idle(4000);
+      wait_core(200);
+    end
+
+    // readers, each with a second update of its line right behind
+    for (int lane = 0; lane < 4; lane++)
+      ids[lane] = vertex_id(group_vertex_in_lane(10'(reader_group[lane]), 2'(lane)));
+    push_updates(ids, {integer_contribution(), integer_contribution(), integer_contribution(), integer_contribution()}, 4'hF);
+    push_updates(ids, {integer_contribution(), integer_contribution(), integer_contribution(), integer_contribution()}, 4'hF);
+    fence();
   endtask
 
   // RESETS
