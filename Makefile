@@ -32,6 +32,7 @@ LEVEL_VIEWS = $(LANE_DIR)/gue_lane.lef $(LANE_DIR)/gue_lane_SS.lib $(LANE_DIR)/g
 else
 $(error LEVEL must be gue_lane or gue_top)
 endif
+export SCAN_ENABLE_LEAF_LOADS := $(SCAN_ENABLE_LEAF_LOADS_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 
@@ -65,7 +66,9 @@ SYNTH_SETTINGS = $(KIT_SETTINGS) | $(DONT_USE) | $(SYNTH_ABC_PERIOD_PS) | $(CQ_D
 FLOORPLAN_SETTINGS = $(KIT_SETTINGS) | $(LANE_UTILIZATION) $(LANE_ASPECT) $(LANE_CHANNEL_MIN_UM) $(LANE_TAG_PATTERN) \
   $(LANE_PIN_GROUPS) | $(TOP_LANE_CHANNEL_UM) $(TOP_BAND_UM) $(TOP_BAND_CLEARANCE_UM) $(TOP_SPILL_CHANNEL_UM) \
   $(TOP_M7_RESERVED_PERIOD_UM) $(TOP_M7_RESERVED_WIDTH_UM)
-PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
+PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF_LOADS) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
+CTS_SETTINGS = $(PLACE_SETTINGS) | $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS)
 COMMON_TCL = flow/kit.tcl
 
 synth: kit
@@ -75,7 +78,7 @@ synth: kit
 
 floorplan: synth $(if $(filter gue_top,$(LEVEL)),lane-views)
 	@$(STAGE) 2_floorplan $(LEVEL_DIR)/2_floorplan.odb \
-	  "$(LEVEL_DIR)/1_synth.v $(LEVEL_VIEWS) flow/floorplan_$(LEVEL_SHORT).tcl flow/scan.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/1_synth.v $(LEVEL_VIEWS) flow/floorplan_$(LEVEL_SHORT).tcl flow/scan.tcl flow/tracks.tcl $(COMMON_TCL)" \
 	  "$(FLOORPLAN_SETTINGS)" $(OPENROAD) flow/floorplan_$(LEVEL_SHORT).tcl
 
 pdn: floorplan
@@ -85,8 +88,39 @@ pdn: floorplan
 
 place: pdn
 	@$(STAGE) 4_place $(LEVEL_DIR)/4_place.odb \
-	  "$(LEVEL_DIR)/3_pdn.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/place.tcl flow/scan.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/3_pdn.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/place.tcl flow/scan.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
 	  "$(PLACE_SETTINGS)" $(OPENROAD) flow/place.tcl
+
+cts: place
+	@$(STAGE) 5_cts $(LEVEL_DIR)/5_cts.odb \
+	  "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts.tcl flow/checks.tcl flow/scan.tcl $(COMMON_TCL)" \
+	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts.tcl
+	@$(STAGE) 5_cts_repair $(LEVEL_DIR)/5_cts_repair.odb \
+	  "$(LEVEL_DIR)/5_cts.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts_repair.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
+	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts_repair.tcl
+
+route: cts
+	@$(STAGE) 6_route $(LEVEL_DIR)/6_final.odb \
+	  "$(LEVEL_DIR)/5_cts_repair.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/route.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl
+
+finish: route
+	@$(STAGE) 6_finish $(LEVEL_DIR)/6_final.spef \
+	  "$(LEVEL_DIR)/6_final.odb $(LEVEL_VIEWS) flow/finish.tcl $(COMMON_TCL)" \
+	  "$(KIT_SETTINGS) $(RCX_RULES)" $(OPENROAD) flow/finish.tcl
+
+# The lane's GDS goes into the top's.
+GDS_LIBRARIES = $(KIT_GDS) $(if $(filter gue_top,$(LEVEL)),$(LANE_DIR)/6_final.gds)
+GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+  $(filter %.lef,$(LEVEL_VIEWS))
+
+gds: finish $(if $(filter gue_top,$(LEVEL)),lane-gds)
+	@$(STAGE) 6_gds $(LEVEL_DIR)/6_final.gds \
+	  "$(LEVEL_DIR)/6_final.def flow/gds.py $(filter-out $(KIT_GDS),$(GDS_LIBRARIES)) $(filter %.lef,$(LEVEL_VIEWS))" \
+	  "$(GDS_LIBRARIES) | $(GDS_LEFS) | $(GDS_EMPTY_CELLS)" \
+	  klayout -zz -r flow/gds.py -rd def_file=$(LEVEL_DIR)/6_final.def -rd top=$(LEVEL) \
+	  -rd out=$(LEVEL_DIR)/6_final.gds -rd tech=$(KLAYOUT_TECH) -rd "lefs=$(GDS_LEFS)" \
+	  -rd "gds=$(GDS_LIBRARIES)" -rd "empty=$(GDS_EMPTY_CELLS)"
 
 # PICTURE OF THE PLACED LEVEL
 image: place
@@ -97,32 +131,123 @@ image: place
 # LANE VIEWS FOR THE TOP
 # Each Liberty model is written in a session with its own corner alone, since
 # a session with both gives the fast view the slow clock-to-output.
+# Views come from the routed level, or from the placed one where CI has only
+# placed it (VIEW_STAGE=4_place).
+VIEW_STAGE ?= 6_final
+LANE_VIEW_STAGE ?= 6_final
+VIEW_TARGET_6_final = finish
+VIEW_TARGET_4_place = place
+VIEW_INPUTS = $(LEVEL_DIR)/$(VIEW_STAGE).odb $(if $(filter 6_final,$(VIEW_STAGE)),$(LEVEL_DIR)/6_final.spef) \
+  $(LEVEL_VIEWS) flow/abstract.tcl $(COMMON_TCL)
+VIEW_SETTINGS = $(KIT_SETTINGS) $(VIEW_STAGE)
+
 abstract:
-	@test "$(LEVEL)" = gue_lane || { echo "abstract: LEVEL must be gue_lane"; exit 1; }
-	@$(MAKE) --no-print-directory place LEVEL=gue_lane
-	@$(STAGE) 5_abstract_lef $(LEVEL_DIR)/gue_lane.lef \
-	  "$(LEVEL_DIR)/4_place.odb flow/abstract.tcl $(COMMON_TCL)" "$(KIT_SETTINGS) lef" \
-	  $(OPENROAD) flow/abstract.tcl
+	@$(MAKE) --no-print-directory $(VIEW_TARGET_$(VIEW_STAGE)) LEVEL=$(LEVEL)
+	@$(STAGE) 7_abstract_lef $(LEVEL_DIR)/$(LEVEL).lef "$(VIEW_INPUTS)" "$(VIEW_SETTINGS) lef" \
+	  env VIEW_STAGE=$(VIEW_STAGE) VIEW_KIND=lef $(OPENROAD) flow/abstract.tcl
 	@for corner in SS TT FF; do \
-	  $(STAGE) 5_abstract_$$corner $(LEVEL_DIR)/gue_lane_$$corner.lib \
-	    "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) flow/abstract.tcl $(COMMON_TCL)" "$(KIT_SETTINGS) lib $$corner" \
-	    env VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
+	  $(STAGE) 7_abstract_$$corner $(LEVEL_DIR)/$(LEVEL)_$$corner.lib "$(VIEW_INPUTS) $(SDC_FILE)" \
+	    "$(VIEW_SETTINGS) lib $$corner" \
+	    env VIEW_STAGE=$(VIEW_STAGE) VIEW_KIND=lib VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF, and the SDC of each mode
+# with its port budgets resolved against the built tree.
+views: abstract gds
+	@for mode in func shift; do \
+	  $(STAGE) 7_sdc_$$mode $(LEVEL_DIR)/$(LEVEL).$$mode.sdc \
+	    "$(VIEW_INPUTS) constraints/$(LEVEL).$$mode.sdc" "$(VIEW_SETTINGS) sdc $$mode" \
+	    env VIEW_STAGE=$(VIEW_STAGE) VIEW_KIND=sdc VIEW_CORNER=SS VIEW_SDC=constraints/$(LEVEL).$$mode.sdc \
+	    VIEW_OUT=$(LEVEL_DIR)/$(LEVEL).$$mode.sdc $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+	@mkdir -p $(LEVEL_DIR)/views
+	@cp $(LEVEL_DIR)/$(LEVEL).lef $(LEVEL_DIR)/$(LEVEL)_SS.lib $(LEVEL_DIR)/$(LEVEL)_TT.lib \
+	  $(LEVEL_DIR)/$(LEVEL)_FF.lib $(LEVEL_DIR)/$(LEVEL).func.sdc $(LEVEL_DIR)/$(LEVEL).shift.sdc $(LEVEL_DIR)/views/
+	@cp $(LEVEL_DIR)/6_final.gds $(LEVEL_DIR)/views/$(LEVEL).gds
+	@cp $(LEVEL_DIR)/6_final.v $(LEVEL_DIR)/views/$(LEVEL).v
+	@cp $(LEVEL_DIR)/6_final.spef $(LEVEL_DIR)/views/$(LEVEL).spef
+	@ls $(LEVEL_DIR)/views
+
+lane-gds:
+	@$(MAKE) --no-print-directory gds LEVEL=gue_lane
+
 lane-views:
-	@$(MAKE) --no-print-directory abstract LEVEL=gue_lane
+	@$(MAKE) --no-print-directory abstract LEVEL=gue_lane VIEW_STAGE=$(LANE_VIEW_STAGE)
 
 # CI
 ci-flow:
 	@$(MAKE) --no-print-directory place LEVEL=gue_lane
 
-.PHONY: kit synth floorplan pdn place image abstract lane-views ci-flow check-targets ci
+.PHONY: kit synth floorplan pdn place cts route finish gds image abstract views lane-views lane-gds flat-timing ir-sources signoff ci-flow check-targets ci
 
 # OWN CHECKS
 include tests/checks.mk
 
-check-targets: place
-	@CHECK_DB=$(LEVEL_DIR)/4_place.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_targets.tcl
+CHECK_STAGE ?= 4_place
+CHECK_TARGET_4_place = place
+CHECK_TARGET_6_final = route
+
+check-targets: $(CHECK_TARGET_$(CHECK_STAGE))
+	@CHECK_DB=$(LEVEL_DIR)/$(CHECK_STAGE).odb openroad -no_init -no_splash -threads 2 -exit scripts/check_targets.tcl
+
+# FLAT TIMING
+# The whole hierarchy in OpenSTA, with each lane's parasitics read under its
+# instance, at both corners in both modes.
+FLAT_TOP_NETLIST ?= $(BUILD_DIR)/gue_top/6_final.v
+FLAT_LANE_NETLIST ?= $(BUILD_DIR)/gue_lane/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD_DIR)/gue_top/6_final.spef
+FLAT_LANE_SPEF ?= $(BUILD_DIR)/gue_lane/6_final.spef
+FLAT_DIR ?= $(BUILD_DIR)/flat_timing
+
+flat-timing: kit
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	      TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF) \
+	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \
+	    result=$$?; \
+	    grep "^flat-timing:" $(FLAT_DIR)/$$mode.$$corner.log || echo "flat-timing: FAIL, $$mode $$corner gave no result"; \
+	    test $$result -eq 0 || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# IR SOURCES
+# The top's bump feed points for sign-off, written from its power grid.
+ir-sources:
+	@$(MAKE) --no-print-directory pdn LEVEL=gue_top
+	@CHECK_DB=$(BUILD_DIR)/gue_top/3_pdn.odb SOURCES_FILE=signoff/gue_top.sources.toml \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/ir_sources.tcl
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS and their hand-off views, then
+# the sign-off command on each and the project's own checks. It takes hours.
+OWN_CHECKS = \
+  "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane CHECK_STAGE=6_final" \
+  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=6_final" \
+  "$(MAKE) --no-print-directory vt-mix LEVEL=gue_lane" \
+  "$(MAKE) --no-print-directory vt-mix LEVEL=gue_top" \
+  "$(MAKE) --no-print-directory fourstate TOP_NETLIST=$(BUILD_DIR)/gue_top/6_final.v LANE_NETLIST=$(BUILD_DIR)/gue_lane/6_final.v" \
+  "$(MAKE) --no-print-directory scan-shift LEVEL=gue_lane" \
+  "$(MAKE) --no-print-directory scan-shift LEVEL=gue_top" \
+  "$(MAKE) --no-print-directory flat-timing"
+SIGNOFF_RUNS = \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --out $(SIGNOFF_OUT)/gue_lane" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --out $(SIGNOFF_OUT)/gue_top"
+
+signoff:
+	@$(MAKE) --no-print-directory views LEVEL=gue_lane
+	@$(MAKE) --no-print-directory views LEVEL=gue_top
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, so one run shows every miss.
@@ -130,13 +255,13 @@ check-targets: place
 # repair; sign-off must read the SDC as the chip runs, so it is unset there.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 CI_STEPS = \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function" \
   "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_function" \
   "$(MAKE) --no-print-directory ci-flow" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
   "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --early $(BUILD_DIR)/gue_lane/4_place.odb --out $(SIGNOFF_OUT)/ci_lane_early" \
-  "$(MAKE) --no-print-directory lane-views" \
-  "$(MAKE) --no-print-directory synth LEVEL=gue_top" \
+  "$(MAKE) --no-print-directory lane-views LANE_VIEW_STAGE=4_place" \
+  "$(MAKE) --no-print-directory synth LEVEL=gue_top LANE_VIEW_STAGE=4_place" \
   "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --early $(BUILD_DIR)/gue_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early" \
   "$(MAKE) --no-print-directory fourstate FOURSTATE_VIEWS=rtl"
 

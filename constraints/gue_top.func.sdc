@@ -49,14 +49,6 @@ set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 590 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
-# The flow leaves the test pins free. They hold still while the clocks run
-# in either mode, so they get the whole period to reach every scan enable,
-# clock gate and reset bypass.
-if {[info exists ::env(GUE_TEST_PINS)] && $::env(GUE_TEST_PINS) eq "free"} {
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-}
-
 # FABRIC PORT ON FAB_CLK
 set fab [at_mean_arrival fab_clk]
 
@@ -67,6 +59,24 @@ set_input_delay {*}$fab -min 0 $fab_inputs
 set fab_outputs [get_ports {fab_req_ready fab_rsp_valid fab_rsp_load fab_rsp_data[*]}]
 set_output_delay {*}$fab -max 640 $fab_outputs
 set_output_delay {*}$fab -min 0 $fab_outputs
+
+# TEST PINS IN THE FLOW
+# The flow leaves the test pins free. They hold still while the clocks run
+# in either mode, so they get the whole period of each clock to reach every
+# scan enable, clock gate and reset bypass in its domain. A test pin is timed
+# against the clock of the register that it reaches, never from one clock
+# to the other, since it changes with both clocks stopped.
+if {[info exists ::env(GUE_TEST_PINS)] && $::env(GUE_TEST_PINS) eq "free"} {
+  set test_pins [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max 0 $test_pins
+  set_input_delay {*}$core -min 0 $test_pins
+  set_input_delay {*}$fab -max 0 -add_delay $test_pins
+  set_input_delay {*}$fab -min 0 -add_delay $test_pins
+  # static test pins, each domain on its own clock
+  set_false_path -from [get_clocks core_clk] -through $test_pins -to [get_clocks fab_clk]
+  # static test pins, each domain on its own clock
+  set_false_path -from [get_clocks fab_clk] -through $test_pins -to [get_clocks core_clk]
+}
 
 # RESET INPUTS
 # Both resets are asserted asynchronously and released through a reset

@@ -352,11 +352,27 @@ Reset handshake:
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the middle of the south edge. The top's tree drives
-the four lane clock pins and the band's registers, balanced against each
-lane's insertion delay. ``fab_clk`` drives only the fabric side of the
-port. The two are asynchronous, and each crossing is a two-flop
-synchronizer (``gue_sync``) or a Gray pointer through one.
+``core_clk`` enters at the middle of the south edge. ``fab_clk`` drives
+only the fabric side of the port. The two are asynchronous, and each
+crossing is a two-flop synchronizer (``gue_sync``) or a Gray pointer
+through one.
+
+Each lane builds its own tree from its clock pin, with LVT buffers
+(``BUFx4``, ``BUFx8``, ``BUFx12f``, root ``BUFx12f``) and clusters of at
+most 20 sinks within 40 um. The register files and the clock gates go on
+the tree builder's macro tree, the registers on its register tree. The
+lane's Liberty views carry the resulting insertion delay.
+
+At the top the four lane clock pins are kept off the tree builder's
+input. Given the lanes' insertion delay, the builder balanced the top's
+registers against it with 3.6 ns of delay buffers. Instead the lane pins
+get a short tree of their own from the clock port (a root buffer amid the
+four pins and one buffer beside each pin), and the top's own tree starts
+behind a delay line of ``BUFx4`` stages. The flow sets the line's length
+so that the mean clock arrival at the top's registers equals the lane
+pins' arrival plus the lanes' insertion delay at SS. Top-to-lane paths
+are then register-to-register hops between registers that see the clock
+at about the same time.
 
 Both resets are asserted asynchronously and released through a reset
 synchronizer (``gue_rst_sync``) in their domain. The lanes get a
@@ -397,8 +413,18 @@ Scan and test
 Scan is full, with eight chains in each lane and eight at the top. The lane
 declares ``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL and ties
 ``scan_out`` low, and the flow swaps every flip-flop for its scan version
-and stitches the chains by location after global placement. A chain never
-ends on the first stage of a synchronizer.
+and stitches the chains by location after global placement. Once the clock
+tree is built the chains are cut again from the same strips, with the
+flip-flops of one leaf clock net next to each other, so that hold repair
+pads only the steps between leaves. In the lane this took the hold
+endpoints to repair from 2,864 to 763 and the hold buffers from 4,135 to
+1,480. A chain never ends on the first stage of a synchronizer.
+
+``scan_en`` reaches about 5,000 loads in a lane and 6,900 at the top. The
+flow builds its buffer tree itself: the loads are split into quadrants
+until a quadrant holds at most 24 (lane) or 32 (top) loads, with one
+``BUFx8`` for each quadrant at every level. Left to timing repair, the
+enable became a chain of thirty buffers (1.5 ns) across the lane.
 
 Top chain k starts at ``scan_in[k]`` with the fabric-domain segment k,
 closed by the lockup latch ``scan_lockup_<k>`` clocked by ``fab_clk``. It

@@ -1,29 +1,59 @@
 source $::env(FLOW_DIR)/kit.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
+set level $::env(LEVEL)
+set stage $::env(VIEW_STAGE)
+
+proc read_level_views {corners} {
+  if {$::env(LEVEL) eq "gue_top"} {
+    read_kit_views $corners $::env(LANE_DIR)/gue_lane.lef $::env(LANE_DIR)/gue_lane_%s.lib
+  } else {
+    read_kit_views $corners
+  }
+}
 
 # LEF
-if {![info exists ::env(VIEW_CORNER)]} {
-  read_kit_views {}
-  read_db $out/4_place.odb
-  write_abstract_lef -bloat_occupied_layers $out/gue_lane.lef
+if {$::env(VIEW_KIND) eq "lef"} {
+  read_level_views {}
+  read_db $out/$stage.odb
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
   exit
 }
 
-# LIBERTY, ONE CORNER PER SESSION
-# The model is written from the constraints without their driving cell, which
-# write_timing_model would otherwise count into every arc. The test pins stay
-# free, so the model has the shift arcs too.
+# LIBERTY OR SDC, ONE CORNER OR MODE PER SESSION
+# A Liberty model is written from the constraints without their driving cell,
+# which write_timing_model would otherwise count into every arc. The test
+# pins stay free, so the model has the shift arcs too. A routed level is
+# timed on its extracted parasitics with its clock tree propagated, and its
+# SDC is written with the port budgets resolved against that tree.
 set corner $::env(VIEW_CORNER)
-read_kit_views $corner
-read_db $out/4_place.odb
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(SDC_FILE)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+read_level_views $corner
+read_db $out/$stage.odb
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
+if {$::env(VIEW_KIND) eq "lib"} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $::env(SDC_FILE)
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+} else {
+  unset -nocomplain ::env(GUE_TEST_PINS)
+  read_sdc $::env(VIEW_SDC)
+}
 
-source $::env(RC_SCRIPT)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-write_timing_model -library_name gue_lane_$corner -cell_name gue_lane $out/gue_lane_$corner.lib
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $out/6_final.spef
+} else {
+  source $::env(RC_SCRIPT)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+if {$::env(VIEW_KIND) eq "lib"} {
+  write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+} else {
+  write_sdc -no_timestamp $::env(VIEW_OUT)
+}

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/tracks.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
 set reports $out/reports
@@ -64,7 +65,7 @@ set channel [expr {floor(($width - 5 * $macro_width) / 5 / $site_width) * $site_
 if {$channel < $::env(LANE_CHANNEL_MIN_UM)} {
   error "floorplan: channels of $channel um, below $::env(LANE_CHANNEL_MIN_UM) um"
 }
-set macro_y [expr {$margin + $height - $macro_height}]
+set macro_y [on_track_y [[lindex $macros 0] getMaster] [expr {$margin + $height - $macro_height}]]
 set x [expr {$margin + $width - 5 * ($macro_width + $channel)}]
 foreach name $row {
   set x [expr {$x + $channel}]

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/tracks.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
 set reports $out/reports
@@ -123,7 +124,7 @@ proc place_pair {insts center top} {
   set width [um [$master getWidth]]
   set height [um [$master getHeight]]
   set x [expr {round(($center - [llength $insts] * $width / 2) / 0.054) * 0.054}]
-  set y [expr {floor(($top - $height) / 0.27) * 0.27}]
+  set y [on_track_y $master [expr {floor(($top - $height) / 0.27) * 0.27}]]
   foreach inst $insts orient [lrange {R0 MY} 0 [llength $insts]-1] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set x [expr {$x + $width}]
@@ -141,7 +142,7 @@ set channel $::env(TOP_SPILL_CHANNEL_UM)
 set x [expr {[um [[[lindex $banks 2] getBBox] xMax]] + $channel}]
 foreach inst $spill {
   set master [$inst getMaster]
-  set y [expr {floor(($band_top - [um [$master getHeight]]) / $row_height) * $row_height}]
+  set y [on_track_y $master [expr {floor(($band_top - [um [$master getHeight]]) / $row_height) * $row_height}]]
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   set x [expr {$x + [um [$master getWidth]] + $channel}]

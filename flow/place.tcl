@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/report.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
 set reports $out/reports
@@ -34,6 +35,7 @@ if {$level eq "gue_top"} {
 } else {
   scan_stitch 8 $::env(SCAN_SYNC_FIRST)
 }
+scan_enable_tree scan_en $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_LEAF_LOADS)
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -48,33 +50,8 @@ check_timing_setup
 check_supplies
 
 # REPORTS
-# Slack is given twice: with the test pins free, as the flow repairs, and in
-# functional use with them held low, as the design runs.
-proc report_slack {report title} {
-  foreach scene {SS FF} {
-    set corner [sta::find_scene $scene]
-    puts $report [format "%-10s %s setup WNS %8.1f ps, TNS %10.1f ps; hold WNS %6.1f ps" $title $scene \
-      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
-  }
-}
-
 estimate_parasitics -placement
-set report [open $reports/place.rpt w]
-report_slack $report flow
-set_case_analysis 0 [get_ports $::env(TEST_PINS)]
-report_slack $report functional
-close $report
-report_checks -scenes SS -path_delay max -group_path_count 10 -sort_by_slack -format end \
-  >> $reports/place.rpt
-report_checks -scenes SS -path_delay max -group_path_count 10 -sort_by_slack \
-  -fields {fanout capacitance slew} >> $reports/place.rpt
-unset_case_analysis [get_ports $::env(TEST_PINS)]
-report_checks -scenes SS -path_delay max -group_path_count 3 >> $reports/place.rpt
-report_checks -scenes FF -path_delay min -group_path_count 3 >> $reports/place.rpt
-tee -file $reports/place.rpt -append {report_design_area}
-tee -file $reports/place.rpt -append {report_cell_usage -verbose}
+report_level_timing $reports/place.rpt
 
 write_db $out/4_place.odb
 write_def $out/4_place.def

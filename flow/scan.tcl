@@ -54,6 +54,8 @@ proc scan_port_net {port} {
 # count. Each chain climbs the west half of its strip and comes down the east
 # half, so it starts and ends near the scan ports on the south edge. A chain
 # never ends on the first stage of a synchronizer.
+set ::scan_by_leaf 0
+
 proc scan_orders {flops chains exclude_last} {
   set flops [lsort -real -index 1 $flops]
   set total [llength $flops]
@@ -67,6 +69,17 @@ proc scan_orders {flops chains exclude_last} {
     set up [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set down [lsort -real -decreasing -index 2 [lrange $strip $half end]]
     set order [lmap flop [concat $up $down] {lindex $flop 0}]
+
+    # Once the clock tree is built, flops on one leaf net follow each other,
+    # in the order in which the path first meets their leaf, so that hold
+    # repair pads only the steps between leaves.
+    if {$::scan_by_leaf} {
+      set leaves [dict create]
+      foreach inst $order {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+      set order [concat {*}[dict values $leaves]]
+    }
 
     set position [expr {[llength $order] - 1}]
     while {$position > 0 && [scan_name_matches [lindex $order $position] $exclude_last]} {
@@ -181,12 +194,21 @@ proc scan_stitch_top {chains exclude_last main_clock first_lane last_lane} {
       set segment [lindex $other_orders $chain]
       set net [scan_connect $segment $net]
       set clock_net [[[lindex $segment end] findITerm CLK] getNet]
-      set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
-      scan_place_beside $latch [lindex $segment end]
+      set latch [$block findInst scan_lockup_$chain]
+      if {$latch eq "NULL"} {
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
+        scan_place_beside $latch [lindex $segment end]
+        set q_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+        [$latch findITerm Q] connect $q_net
+      }
+      foreach pin {CLK D} {
+        if {[[$latch findITerm $pin] getNet] ne "NULL"} {
+          [$latch findITerm $pin] disconnect
+        }
+      }
       [$latch findITerm CLK] connect $clock_net
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
-      [$latch findITerm Q] connect $net
+      set net [[$latch findITerm Q] getNet]
     }
 
     set net [scan_connect [lindex $main_orders $chain] $net]
@@ -270,4 +292,147 @@ proc scan_remove_dead_tie {net} {
   if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
     odb::dbInst_destroy $tie
   }
+}
+
+# SCAN ENABLE TREE
+# Left to repair_design, the enable became a chain of thirty buffers across
+# the lane. Here the loads are split into quadrants by median until a
+# quadrant holds few enough for one buffer, and each level of quadrants gets
+# a buffer that drives the four below it, so the tree is four or five
+# buffers deep.
+proc scan_enable_tree {port buffer_master leaf_loads} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [scan_unbuffer $net] {
+    lassign [scan_pin_location $iterm] x y
+    lappend loads [list $iterm $x $y]
+  }
+  set ::scan_enable_buffers 0
+  set top [scan_enable_level $block $port $loads [[ord::get_db] findMaster $buffer_master] $leaf_loads]
+  puts "scan: $port drives [llength $loads] loads through $::scan_enable_buffers buffers"
+  return $top
+}
+
+# Timing-driven placement has already buffered the enable. Those buffers
+# are taken out and their loads returned to the port's net.
+proc scan_unbuffer {net} {
+  set loads {}
+  set buffers {}
+  set removed 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+          lappend nets $output
+          lappend buffers $inst
+          continue
+        }
+      }
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  puts "scan: [llength $loads] loads of [$net getName] back on the port after $removed buffers"
+  return $loads
+}
+
+proc scan_pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Returns the net that now drives the given loads through one new buffer.
+proc scan_enable_level {block port loads master leaf_loads} {
+  if {[llength $loads] > $leaf_loads} {
+    set groups {}
+    set by_x [lsort -integer -index 1 $loads]
+    set half [expr {[llength $by_x] / 2}]
+    foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+      set by_y [lsort -integer -index 2 $side]
+      set quarter [expr {[llength $by_y] / 2}]
+      lappend groups [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
+    }
+    set inputs {}
+    foreach group $groups {
+      if {[llength $group] > 0} {
+        set input [scan_enable_level $block $port $group $master $leaf_loads]
+        lappend inputs [list $input {*}[scan_pin_location $input]]
+      }
+    }
+    set loads $inputs
+  }
+
+  set index [incr ::scan_enable_buffers]
+  set buffer [odb::dbInst_create $block $master ${port}_tree_$index]
+  set net [odb::dbNet_create $block ${port}_tree_$index]
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $load_x
+    incr y $load_y
+  }
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  set input [$buffer findITerm A]
+  $input connect [[$block findBTerm $port] getNet]
+  return $input
+}
+
+# RESTITCH AFTER THE CLOCK TREE
+# The chains are cut again with flops of one leaf net side by side. Buffers
+# that placement repair put on the old scan connections and that drive
+# nothing now are removed.
+proc scan_restitch {level chains exclude_last} {
+  set ::scan_by_leaf 1
+  if {$level eq "gue_top"} {
+    scan_stitch_top $chains $exclude_last core_clk u_lane0 u_lane3
+  } else {
+    scan_stitch $chains $exclude_last
+  }
+  set ::scan_by_leaf 0
+
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "scan: $removed buffers without loads removed"
 }

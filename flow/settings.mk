@@ -6,6 +6,9 @@ export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export THREADS = 8
 
 # SYNTHESIS
@@ -51,3 +54,33 @@ export GUE_TEST_PINS = free
 export TEST_PINS = scan_en test_mode
 export PLACE_DENSITY = 0.62
 export SCAN_SYNC_FIRST = *.meta*
+export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+# Loads on one leaf of the scan enable tree. The quadrants halve in both
+# directions, so the lane's 5,000 loads end at 20 a leaf with 24, and the
+# top's 6,900 would end at 7 a leaf.
+SCAN_ENABLE_LEAF_LOADS_lane = 24
+SCAN_ENABLE_LEAF_LOADS_top = 32
+
+# CLOCK TREE
+# LVT buffers only. The repair margins keep 3% of the period in setup for the
+# kit update, and cover the few picoseconds by which flat timing reads hold
+# inside a lane worse than the lane alone.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER_UM = 40
+export SETUP_MARGIN_PS = 40
+export HOLD_MARGIN_PS = 10
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_END_ITERATION = 64
+# Fill goes in after detailed routing, so only the fillers without metal
+# of their own are used.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# GDS
+# The kit's register files and SRAMs come as abstracts only, so their cells
+# stay empty in the stream.
+export GDS_EMPTY_CELLS = fakeregfile_.* fakeram_.*

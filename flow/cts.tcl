@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/scan.tcl
+set_thread_count $::env(THREADS)
+set out $::env(LEVEL_DIR)
+set level $::env(LEVEL)
+
+# VIEWS AND CONSTRAINTS
+if {$level eq "gue_top"} {
+  read_kit_views {SS FF} $::env(LANE_DIR)/gue_lane.lef $::env(LANE_DIR)/gue_lane_%s.lib
+  set top_layer [lindex [split $::env(TOP_ROUTING_LAYERS) -] 1]
+} else {
+  read_kit_views {SS FF}
+  set top_layer [lindex [split $::env(LANE_ROUTING_LAYERS) -] 1]
+}
+read_db $out/4_place.odb
+read_checked_sdc $::env(SDC_FILE)
+
+source $::env(RC_SCRIPT)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $::env(DONT_USE)
+
+# LANE CLOCK PINS
+# Balanced against the lanes' insertion delay, the tree builder put 3.6 ns of
+# delay buffers ahead of the top's registers. The lanes' clock pins are
+# therefore taken off the tree here and fed by a short tree of their own,
+# and the repair stage puts a delay line ahead of the top's own tree.
+set lane_clock_pins {}
+if {$level eq "gue_top"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "gue_lane"} {
+      set iterm [$inst findITerm core_clk]
+      lappend lane_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREE
+# Buffers and the root come from LVT. SRAMs and clock gates go on the tree
+# builder's macro tree.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -repair_clock_nets
+
+# Lane tree: a root buffer amid the four lane clock pins and one buffer
+# beside each pin.
+if {[llength $lane_clock_pins] > 0} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
+  set root_net [odb::dbNet_create $block lane_clk_root]
+  $root_net setSigType CLOCK
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] lane_clk_root]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $lane_clock_pins {
+    set lane [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[[$lane getBBox] yMin] - 2000}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] [$lane getName]_clk]
+    set leaf_net [odb::dbNet_create $block [$lane getName]_clk]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $root setLocation [expr {$x_sum / 4}] [expr {$y_sum / 4}]
+  $root setPlacementStatus PLACED
+}
+
+# SCAN CHAINS BY LEAF
+scan_restitch $level 8 $::env(SCAN_SYNC_FIRST)
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# The timer in this session still reads the gated branches as 200 ps later
+# than the rest, which a fresh session does not, so timing is repaired and
+# reported in a session of its own.
+write_db $out/5_cts.odb
