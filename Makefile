@@ -96,7 +96,7 @@ cts: place
 	  "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts.tcl flow/checks.tcl flow/scan.tcl $(COMMON_TCL)" \
 	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts.tcl
 	@$(STAGE) 5_cts_repair $(LEVEL_DIR)/5_cts_repair.odb \
-	  "$(LEVEL_DIR)/5_cts.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts_repair.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/5_cts.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts_repair.tcl $(if $(filter gue_top,$(LEVEL)),flow/cts_top.tcl) flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
 	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts_repair.tcl
 
 route: cts

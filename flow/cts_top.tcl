@@ -1,0 +1,83 @@
+# DELAY LINE FOR THE TOP
+# The lanes' registers see their clock pin's arrival plus the insertion
+# delay of their view. A line of buffers between the clock port and the
+# top's own tree brings the top's registers to that mean arrival.
+set block [ord::get_db_block]
+set view [open $::env(LANE_DIR)/gue_lane_SS.lib]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+  error "cts: no insertion delay in the lane's slow view"
+}
+set lane_arrival 0.0
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set lane_arrival [expr {$lane_arrival + [get_property [get_pins $lane/core_clk] arrival_max_rise] / 4}]
+}
+set target [expr {$lane_arrival + $insertion}]
+set port_net [[$block findBTerm core_clk] getNet]
+set loads {}
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getInst] getName] ne "lane_clk_root"} {
+    lappend loads $iterm
+  }
+}
+set driver_net $port_net
+set stages 0
+proc add_delay_stage {} {
+  upvar block block driver_net driver_net stages stages loads loads
+  incr stages
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] top_clk_delay_$stages]
+  set net [odb::dbNet_create $block top_clk_delay_$stages]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  set box [[lindex $loads 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set driver_net $net
+}
+
+# The mean of the registers' rising arrivals at SS; mean_clock_arrival
+# gives the same but took over six minutes a call here.
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# One stage measures the delay of a stage, the rest follow at once.
+set start [top_register_mean]
+set mean $start
+if {$start < $target - 10.0} {
+  add_delay_stage
+  estimate_parasitics -placement
+  set mean [top_register_mean]
+  set step [expr {$mean - $start}]
+  if {$step <= 0} {
+    error "cts: a delay stage did not delay the top's registers"
+  }
+  set more [expr {int(round(($target - $mean) / $step))}]
+  if {$more > 40} {
+    error "cts: the delay line would need [expr {$more + 1}] stages"
+  }
+  for {set stage 0} {$stage < $more} {incr stage} {
+    add_delay_stage
+  }
+  estimate_parasitics -placement
+  set mean [top_register_mean]
+}
+puts [format "cts: lanes' registers at %.1f ps (pins %.1f ps, insertion %.1f ps), top's registers at %.1f ps after %d delay buffers" \
+  $target $lane_arrival $insertion $mean $stages]
+detailed_placement
+estimate_parasitics -placement
