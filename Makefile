@@ -33,6 +33,7 @@ else
 $(error LEVEL must be gue_lane or gue_top)
 endif
 export SCAN_ENABLE_LEAF_LOADS := $(SCAN_ENABLE_LEAF_LOADS_$(LEVEL_SHORT))
+export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 

@@ -55,6 +55,8 @@ write_db $out/5_global_route.odb
 detailed_route \
   -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
+write_db $out/6_route.odb
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

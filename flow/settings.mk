@@ -75,10 +75,14 @@ export HOLD_MARGIN_PS = 10
 
 # ROUTING
 export ROUTE_LAYER_ADJUSTMENT = 0.25
-export ROUTE_END_ITERATION = 64
+# The top stops detailed routing earlier. The lane reached no violations
+# at its eighth iteration, and each of its first three took 10 to 17
+# minutes on eight threads.
+ROUTE_END_ITERATION_lane = 64
+ROUTE_END_ITERATION_top = 8
 # Fill goes in after detailed routing, so only the fillers without metal
 # of their own are used.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # GDS
 # The kit's register files and SRAMs come as abstracts only, so their cells

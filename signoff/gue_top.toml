@@ -1,4 +1,4 @@
-include = "signoff/gue_top.limits.toml"
+include = ["signoff/gue_top.limits.toml", "signoff/gue_top.sources.toml"]
 design = "designs/gue_top.json"
 patience = 3
 
