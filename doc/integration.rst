@@ -16,20 +16,27 @@ after the kit update ECO. The chip takes the ECO'd views, which match the
 updated kit, and the hand-off also holds the ECO script. ``make signoff``
 rebuilds every level from a clean checkout and runs the sign-off.
 
-=================== ========================= ==============================
-View                Content                   Make target
-=================== ========================= ==============================
-GDS                 layout, lane and top      to be provided by the flow
-LEF                 abstract with pins, M7    to be provided by the flow
-                    stripes and blockages
-Liberty             timing model at SS and FF to be provided by the flow
-Netlist             Verilog, after routing    to be provided by the flow
-SPEF                extracted parasitics      to be provided by the flow
-SDC                 ``func`` and ``shift``    to be provided by the flow
-=================== ========================= ==============================
+=================== ============================== ==========================
+View                Content                        File under build/LEVEL/views
+=================== ============================== ==========================
+GDS                 layout; the top's holds the    ``LEVEL.gds``
+                    lane's, SRAM cells are empty
+LEF                 abstract with pins and         ``LEVEL.lef``
+                    blockages on every used layer
+Liberty             timing model at SS, TT and FF, ``LEVEL_SS.lib`` and so on
+                    one OpenROAD session a corner
+Netlist             Verilog after routing, without ``LEVEL.v``
+                    fill and taps
+SPEF                extracted parasitics           ``LEVEL.spef``
+SDC                 ``func`` and ``shift``, port   ``LEVEL.func.sdc``,
+                    budgets resolved on the tree   ``LEVEL.shift.sdc``
+=================== ============================== ==========================
 
-The macros have typical-only views. Their arcs carry a 10% derate, and
-any timing figure that passes through a macro remains an estimate.
+``make views LEVEL=gue_lane`` and ``make views LEVEL=gue_top`` build them
+from the routed database. The Liberty models are written from the SDC
+without its ``set_driving_cell``, which ``write_timing_model`` would
+otherwise count into every arc. The extraction rules are the kit's single
+set, so the SPEF serves every corner.
 
 Clocks
 ------

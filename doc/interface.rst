@@ -22,8 +22,8 @@ core_rst_n in       Core reset, active low, asserted asynchronously.
 fab_rst_n  in       Fabric reset, active low, asserted asynchronously.
 ========== ======== =========================================================
 
-In scan shift mode (``test_mode`` high) both clocks run at 100 MHz and the
-reset synchronizers are bypassed.
+In scan shift mode (``scan_en`` and ``test_mode`` high) both clocks run at
+100 MHz and the reset synchronizers are bypassed.
 
 Update ingress
 --------------
@@ -125,8 +125,30 @@ scan_in[7:0]    in    Chain inputs
 scan_out[7:0]   out   Chain outputs
 =============== ===== ====================================================
 
-In functional use ``scan_en`` and ``test_mode`` are low. Chain k runs
-through the top's own segment k and then chain k of lanes 0 to 3.
+In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are
+held high, both resets are held released and both clocks run in phase.
+Chain k runs from ``scan_in[k]`` through the top's ``fab_clk`` segment k,
+the lockup latch ``scan_lockup_<k>``, the top's ``core_clk`` segment k and
+chain k of lanes 0 to 3 to ``scan_out[k]``. The kit's scan flip-flop has
+only an inverting output, so a chain with an odd number of flip-flops
+returns its data inverted.
+
+===== ================ ======================== =========
+Chain Lane chain       Top chain (with 4 lanes) Output
+===== ================ ======================== =========
+0     632, true        3,388                    true
+1     633, inverted    3,393                    inverted
+2     633, inverted    3,393                    inverted
+3     633, inverted    3,393                    inverted
+4     632, true        3,389                    inverted
+5     633, inverted    3,393                    inverted
+6     633, inverted    3,393                    inverted
+7     633, inverted    3,394                    true
+===== ================ ======================== =========
+
+Lengths are in flip-flops, as traced by ``make scan-shift`` on the placed
+netlists; the clock tree stage cuts the chains again from the same
+flip-flops, so the lengths hold after routing.
 
 Registers
 ---------

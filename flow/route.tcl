@@ -26,7 +26,8 @@ set_dont_use $::env(DONT_USE)
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 50 -verbose \
+set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 50 -verbose {*}$congestion \
   -congestion_report_file $reports/route_congestion_markers.rpt
 
 # REPAIR ON ROUTED WIRES

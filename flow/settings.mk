@@ -52,7 +52,11 @@ export TOP_ROUTING_LAYERS = M1-M7
 # scan_en and test_mode stay free in the flow, so repair sees the shift paths.
 export GUE_TEST_PINS = free
 export TEST_PINS = scan_en test_mode
-export PLACE_DENSITY = 0.62
+# The top's band overflowed M6 in global routing at 0.62 (1,944 overflows
+# around the spill macros), with the band's cells at a third of its free
+# area, so the top spreads them further.
+PLACE_DENSITY_lane = 0.62
+PLACE_DENSITY_top = 0.50
 export SCAN_SYNC_FIRST = *.meta*
 export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 # Loads on one leaf of the scan enable tree. The quadrants halve in both
@@ -75,6 +79,10 @@ export HOLD_MARGIN_PS = 10
 
 # ROUTING
 export ROUTE_LAYER_ADJUSTMENT = 0.25
+# The top's first pass routes even where global routing leaves overflow, so
+# that every check gets a figure; detailed routing then reports the misses.
+ROUTE_ALLOW_CONGESTION_lane = 0
+ROUTE_ALLOW_CONGESTION_top = 1
 # The top stops detailed routing earlier. The lane reached no violations
 # at its eighth iteration, and each of its first three took 10 to 17
 # minutes on eight threads.
