@@ -52,9 +52,9 @@ export TOP_ROUTING_LAYERS = M1-M7
 # scan_en and test_mode stay free in the flow, so repair sees the shift paths.
 export GUE_TEST_PINS = free
 export TEST_PINS = scan_en test_mode
-# The top's band overflowed M6 in global routing at 0.62 (1,944 overflows
-# around the spill macros), with the band's cells at a third of its free
-# area, so the top spreads them further.
+# The top's band overflows M6 over the spill RAMs: 1,944 overflows in the
+# placement check at 0.62 and 2,707 at 0.50, so spreading the cells does
+# not cure it. The routed top of this pass was placed at 0.50.
 PLACE_DENSITY_lane = 0.62
 PLACE_DENSITY_top = 0.50
 export SCAN_SYNC_FIRST = *.meta*
