@@ -83,11 +83,11 @@ export ROUTE_LAYER_ADJUSTMENT = 0.25
 # that every check gets a figure; detailed routing then reports the misses.
 ROUTE_ALLOW_CONGESTION_lane = 0
 ROUTE_ALLOW_CONGESTION_top = 1
-# The top stops detailed routing earlier. The lane reached no violations
-# at its eighth iteration, and each of its first three took 10 to 17
-# minutes on eight threads.
+# The top's first pass stops detailed routing after three iterations. The
+# lane reached no violations at its eighth, and each of its first three
+# took 10 to 17 minutes on eight threads.
 ROUTE_END_ITERATION_lane = 64
-ROUTE_END_ITERATION_top = 8
+ROUTE_END_ITERATION_top = 3
 # Fill goes in after detailed routing, so only the fillers without metal
 # of their own are used.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
