@@ -294,6 +294,16 @@ module gue_tb;
     env.run();
   end
 
+  // ASSERTIONS AFTER THE FIRST RESET
+  // The design's assertions hold only once it has been reset, and every run
+  // starts with a few cycles from a random state before its first reset.
+  initial begin
+    $assertoff;
+    @(negedge bus.core_rst_n);
+    @(posedge bus.core_rst_n);
+    $asserton;
+  end
+
   // WATCHDOG
   initial begin
     real limit_ns;
