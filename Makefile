@@ -36,6 +36,7 @@ export SCAN_ENABLE_LEAF_LOADS := $(SCAN_ENABLE_LEAF_LOADS_$(LEVEL_SHORT))
 export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION_$(LEVEL_SHORT))
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL_SHORT))
 export ROUTE_ALLOW_CONGESTION := $(ROUTE_ALLOW_CONGESTION_$(LEVEL_SHORT))
+export ROUTE_CONGESTION_ITERATIONS := $(ROUTE_CONGESTION_ITERATIONS_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 
@@ -71,7 +72,7 @@ FLOORPLAN_SETTINGS = $(KIT_SETTINGS) | $(LANE_UTILIZATION) $(LANE_ASPECT) $(LANE
   $(TOP_M7_RESERVED_PERIOD_UM) $(TOP_M7_RESERVED_WIDTH_UM)
 PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF_LOADS) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
 CTS_SETTINGS = $(PLACE_SETTINGS) | $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS)$(if $(filter 1,$(ROUTE_ALLOW_CONGESTION)), allow-congestion)
+ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS)$(if $(filter 1,$(ROUTE_ALLOW_CONGESTION)), allow-congestion $(ROUTE_CONGESTION_ITERATIONS))
 COMMON_TCL = flow/kit.tcl
 
 synth: kit
@@ -125,7 +126,13 @@ gds: finish $(if $(filter gue_top,$(LEVEL)),lane-gds)
 	  -rd out=$(LEVEL_DIR)/6_final.gds -rd tech=$(KLAYOUT_TECH) -rd "lefs=$(GDS_LEFS)" \
 	  -rd "gds=$(GDS_LIBRARIES)" -rd "empty=$(GDS_EMPTY_CELLS)"
 
-# PICTURE OF THE PLACED LEVEL
+# PICTURES OF THE PLACED AND ROUTED LEVEL
+# The README's pictures are copies of these, made by image-routed.
+image-routed: finish
+	@$(STAGE) 7_image $(LEVEL_DIR)/final.png "$(LEVEL_DIR)/final.odb flow/image.tcl" "" \
+	  env QT_QPA_PLATFORM=offscreen ODB=$(LEVEL_DIR)/final.odb IMAGE=$(LEVEL_DIR)/final.png \
+	  openroad -no_init -no_splash -gui flow/image.tcl
+
 image: place
 	@$(STAGE) 4_image $(LEVEL_DIR)/4_place.png "$(LEVEL_DIR)/4_place.odb flow/image.tcl" "" \
 	  env QT_QPA_PLATFORM=offscreen ODB=$(LEVEL_DIR)/4_place.odb IMAGE=$(LEVEL_DIR)/4_place.png \
@@ -140,7 +147,7 @@ VIEW_STAGE ?= 6_final
 LANE_VIEW_STAGE ?= 6_final
 VIEW_TARGET_6_final = finish
 VIEW_TARGET_4_place = place
-VIEW_INPUTS = $(LEVEL_DIR)/$(VIEW_STAGE).odb $(if $(filter 6_final,$(VIEW_STAGE)),$(LEVEL_DIR)/6_final.spef) \
+VIEW_INPUTS = $(LEVEL_DIR)/$(if $(filter 6_final,$(VIEW_STAGE)),final,$(VIEW_STAGE)).odb $(if $(filter 6_final,$(VIEW_STAGE)),$(LEVEL_DIR)/6_final.spef) \
   $(LEVEL_VIEWS) flow/abstract.tcl $(COMMON_TCL)
 VIEW_SETTINGS = $(KIT_SETTINGS) $(VIEW_STAGE)
 
@@ -182,7 +189,7 @@ lane-views:
 ci-flow:
 	@$(MAKE) --no-print-directory place LEVEL=gue_lane
 
-.PHONY: kit synth floorplan pdn place cts route finish gds image abstract views lane-views lane-gds flat-timing ir-sources signoff ci-flow check-targets ci
+.PHONY: kit synth floorplan pdn place cts route finish gds image image-routed abstract views lane-views lane-gds flat-timing ir-sources signoff ci-flow check-targets ci
 
 # OWN CHECKS
 include tests/checks.mk
@@ -229,8 +236,8 @@ ir-sources:
 # Both levels from a clean checkout to GDS and their hand-off views, then
 # the sign-off command on each and the project's own checks. It takes hours.
 OWN_CHECKS = \
-  "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane CHECK_STAGE=6_final" \
-  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=6_final" \
+  "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
+  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top" \
   "$(MAKE) --no-print-directory vt-mix LEVEL=gue_lane" \
   "$(MAKE) --no-print-directory vt-mix LEVEL=gue_top" \
   "$(MAKE) --no-print-directory fourstate TOP_NETLIST=$(BUILD_DIR)/gue_top/6_final.v LANE_NETLIST=$(BUILD_DIR)/gue_lane/6_final.v" \

@@ -3,6 +3,8 @@ set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
 set level $::env(LEVEL)
 set stage $::env(VIEW_STAGE)
+# The routed level's views come from the database that sign-off reads.
+set database [expr {$stage eq "6_final" ? "final" : $stage}]
 
 proc read_level_views {corners} {
   if {$::env(LEVEL) eq "gue_top"} {
@@ -15,7 +17,7 @@ proc read_level_views {corners} {
 # LEF
 if {$::env(VIEW_KIND) eq "lef"} {
   read_level_views {}
-  read_db $out/$stage.odb
+  read_db $out/$database.odb
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   exit
 }
@@ -28,7 +30,7 @@ if {$::env(VIEW_KIND) eq "lef"} {
 # SDC is written with the port budgets resolved against that tree.
 set corner $::env(VIEW_CORNER)
 read_level_views $corner
-read_db $out/$stage.odb
+read_db $out/$database.odb
 if {$stage eq "6_final"} {
   set ::clock_tree_built 1
 }

@@ -10,6 +10,26 @@ if {$level eq "gue_top"} {
 }
 read_db $out/6_final.odb
 
+# NAMES
+# The scan enable tree and the top's clock buffers gave a net the name of
+# the instance that drives it, which a Verilog netlist cannot hold. Those
+# nets take a suffix; this is the database that sign-off reads.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "finish: cannot rename net $name, $new_name exists"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed away from their instances' names"
+write_db $out/final.odb
+
 # NETLIST AND LAYOUT
 # Fill, taps and other cells without function stay out of the netlist.
 set physical {}

@@ -27,7 +27,7 @@ set_dont_use $::env(DONT_USE)
 # GLOBAL ROUTE
 pin_access
 set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -congestion_iterations 50 -verbose {*}$congestion \
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose {*}$congestion \
   -congestion_report_file $reports/route_congestion_markers.rpt
 
 # REPAIR ON ROUTED WIRES

@@ -83,6 +83,9 @@ export ROUTE_LAYER_ADJUSTMENT = 0.25
 # that every check gets a figure; detailed routing then reports the misses.
 ROUTE_ALLOW_CONGESTION_lane = 0
 ROUTE_ALLOW_CONGESTION_top = 1
+# Each extra iteration of global routing took about a minute at the top.
+ROUTE_CONGESTION_ITERATIONS_lane = 50
+ROUTE_CONGESTION_ITERATIONS_top = 5
 # The top's first pass stops detailed routing after three iterations. The
 # lane reached no violations at its eighth, and each of its first three
 # took 10 to 17 minutes on eight threads.

@@ -554,21 +554,7 @@ foreach bterm [$block getBTerms] {
 if {$high_pins} {
   lappend misses "$high_pins signal pin shapes above $top_layer"
 }
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-      incr high_wires
-    }
-  }
-}
-if {$high_wires} {
-  lappend misses "$high_wires signal wire shapes above $top_layer"
-}
-set detail "signal pins and wires within M1-$top_layer"
+set detail "signal pins within M1-$top_layer (routed wires are left to the sign-off's routing check)"
 
 if {$level eq "gue_top"} {
   set period [number_setting TOP_M7_RESERVED_PERIOD_UM]

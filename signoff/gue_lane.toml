@@ -3,7 +3,7 @@ design = "designs/gue_lane.json"
 
 [files]
 synth = "build/gue_lane/1_synth.v"
-odb = "build/gue_lane/6_final.odb"
+odb = "build/gue_lane/final.odb"
 gds = "build/gue_lane/6_final.gds"
 
 # MODES

@@ -8,7 +8,7 @@ lane = "build/gue_lane"
 
 [files]
 synth = "build/gue_top/1_synth.v"
-odb = "build/gue_top/6_final.odb"
+odb = "build/gue_top/final.odb"
 gds = "build/gue_top/6_final.gds"
 
 # MODES

@@ -11,7 +11,7 @@ fourstate:
 	exit $$status
 
 # VT MIX
-VT_MIX_DB ?= $(firstword $(wildcard $(BUILD_DIR)/$(LEVEL)/6_final.odb) $(BUILD_DIR)/$(LEVEL)/4_place.odb)
+VT_MIX_DB ?= $(firstword $(wildcard $(BUILD_DIR)/$(LEVEL)/final.odb) $(BUILD_DIR)/$(LEVEL)/4_place.odb)
 
 vt-mix:
 	@CHECK_DB=$(VT_MIX_DB) openroad -no_init -no_splash -threads 2 -exit scripts/check_vt_mix.tcl
