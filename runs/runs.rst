@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Slack is functional mode at
-the slow corner (SS) for setup and the worst of SS and FF for hold, with
-ideal clocks and the placer's wire estimates, so every figure here is an
-estimate until the clock tree and extraction. Area is the placed standard
-cell area that OpenROAD reports, with the design's utilization of the core.
+the slow corner (SS) for setup and the worst of SS and FF for hold. Up to
+placement the clocks are ideal and wires are the placer's estimates; the
+global-route rows use propagated clocks and global-route wires; the
+sign-off rows are the ``signoff`` command's, on extracted parasitics. Area
+is the standard cell area that OpenROAD or ``signoff`` reports, with the
+utilization of the core.
 
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 Run                  Level      Stage      WNS (ps) TNS (ps)  Hold (ps)  Over- DRC               Commit
@@ -20,6 +22,8 @@ top-place-4          gue_top    placement  +94.1    0         -14.6      0     n
 bench-1              gue_top    RTL bench  --       --        --         --    --                6faaa6e
 mutants-1            gue_top    mutants    --       --        --         --    --                070afe1
 mutants-2            gue_top    mutants    --       --        --         --    --                see below
+lane-route-1         gue_lane   routing    +25.2    0         +10.0      0     0 (router)        d06a8ad
+lane-signoff-1       gue_lane   sign-off   +38.1    0         +6.7       0     0                 see below
 ==================== ========== ========== ======== ========= ========== ===== ================= ========
 
 ============================ ================================== =================================
@@ -27,6 +31,8 @@ Run                          Area                               Instances
 ============================ ================================== =================================
 lane-synth-depth             4,106 um2 at depth 32 (synthesis)  16,474 cells with the five macros
 lane-place-depth32           4,709 um2, 54% of the core         19,451 placed
+lane-signoff-1               3,569 um2 of cells, 57.8% with     20,147 placed, without fill
+                             macros and taps
 top-place-2                  42,754 um2 with the four lanes     32,771 placed, of them 4 lanes
 ============================ ================================== =================================
 
@@ -39,10 +45,12 @@ M5 pins are reached over the macros, whose shapes end on M4; both are in
 the record *top-place-1*. top-place-4 repeats top-place-2 exactly, and its
 commit is the one that records it.
 
-mutants-2 ran on the bench of the commit that adds its record.
+mutants-2 ran on the bench of the commit that adds its record, and
+lane-signoff-1 on the flow and bench of the commit that adds its record.
 
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.
 
 Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
-also covers top-place-2) *bench-1*, *mutants-1* and *mutants-2* in this folder.
+also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
+*lane-route-1* and *lane-signoff-1* in this folder.

@@ -11,90 +11,100 @@ A 128-bit fabric port on its own 700 MHz clock loads and drains the slice.
 The engine is built on ASAP7 as two levels: the lane partition `gue_lane`,
 hardened once and placed four times, and the top `gue_top` with ingress,
 crossbar, spill buffer, retire bitmap, egress and the fabric port. It has
-26 SRAM macros and about 110,600 placed instances.
+26 SRAM macros and about 113,000 placed instances (four lanes of 20,147
+and the top, estimate).
 
-![Placed top level, run top-place-4](doc/images/gue_top_placed.png)
+![Routed lane, run lane-signoff-1](doc/images/gue_lane_routed.png)
 
-*Placed top (run top-place-4): the four lanes in a 2 x 2 block over the
-south band with its six macros.*
+*Routed lane (run lane-signoff-1): the five register files along the north
+edge, logic and clock tree in the south half.*
 
 ## Targets and results
 
-Figures come from the commits that runs/runs.rst names for each run (the
-latest, 6faaa6e and aedb528), and timing figures rest on placement with
-ideal clocks, so they are estimates. Nothing is signed off: no level has
-been routed, and `signoff run` has judged only the lock, the design
-description, the bench, the mutants (open, see below) and the early
-constraint checks.
+Nothing is signed off. Figures come from the runs that runs/runs.rst names,
+on the commits it gives for them; lane-signoff-1 ran on the commit that
+adds its record. Sign-off figures rest on extracted parasitics, but the
+SRAM views are typical only (derated by 10%), so every timing figure that
+involves a macro is an estimate in that sense. Figures after placement or
+the clock tree rest on the tools' wire estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +93.8 ps, top +94.1 ps (placed, ideal clocks) | lane-place-depth32, top-place-2 |
-| fab_clk 700 MHz, setup slack at SS >= 0 | +395 ps (placed, ideal clocks) | top-place-2 |
-| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps) | in the SDC; early sign-off passes sdc and constrained | `make ci` |
-| Hold slack at FF >= 0 | lane -9.9 ps, top -14.6 ps (not yet repaired) | lane-place-depth32, top-place-2 |
-| Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | bench-1 (`+test=workload`) |
-| Self-checking bench passes | 12 of 12 runs, 6 s of simulation | bench-1 |
-| Mutants caught (26 of 30, 14 of 20 in control) | 25 of 30 (open), control passes | `signoff run --only bench,mutants` at 070afe1 |
-| Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% | lane-place-depth32 (`make check-targets`) |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +38.1 ps (sign-off, extracted); top not routed to sign-off yet, -11.7 ps after its clock tree (estimate) | lane-signoff-1, top-route-1 |
+| fab_clk 700 MHz, setup slack at SS >= 0 | +395 ps at placement (ideal clocks, estimate) | top-place-2 |
+| Hold slack >= 0 at every corner | lane +6.7 ps at FF; top +7.9 ps after its clock tree (estimate) | lane-signoff-1, top-route-1 |
+| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; lane port skew 17.9 ps | lane-signoff-1 |
+| Slew, capacitance, fanout within the kit's limits | lane: 17 pins up to 337.7 ps against 320 ps (open) | lane-signoff-1 |
+| Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-1 (bench) |
+| Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs of the lane | lane-signoff-1 |
+| Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 25 of 30, control 13 of 20 (open) | mutants-2, lane-signoff-1 |
+| Coverage, 90% of lines and branches | 100% of lines, 99.1% of branches | lane-signoff-1 |
+| Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% placed, 57.8% routed | `make check-targets`, lane-signoff-1 |
 | Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-place-2 |
 | One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-place-2 |
-| SLVT at most 35% of cells at each level | 0.0% lane, 0.0% top | `make vt-mix` on lane-place-depth32, top-place-2 |
-| Static IR drop 3% (0.8% lane, 2.2% top) | not run | none |
-| Eight scan chains per partition and at the top | 8 chains of 632 or 633 flops in the lane, 8 of 860 to 862 at the top | `make check-targets` |
-| Issue to write-back at most 8 cycles | 5 cycles (S1 read to S6 write) by design | RTL, implementation plan |
-| Retire to woken tag read at most 6 cycles | up to 3 cycles (model trace), more behind older ready entries (not measured) | protocol models |
-| Lane about 24,000 cells, top 17,000 (estimates) | lane 16,474 at CQ_DEPTH 32, top 27,304 with its lane boxes and macros | lane-synth-depth |
-| Sign-off at partition and top | not run | none |
+| SLVT at most 35% of cells at each level | 0.0% lane (routed), 0.0% top (placed) | `make vt-mix` |
+| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top not run | lane-signoff-1 |
+| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633 shifted through in the routed netlist; top 8 of 3,388 to 3,394 (placed netlists) | `make scan-shift` |
+| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes | lane-signoff-1 |
+| Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-1, lane-synth-depth |
+| Sign-off at partition and top | lane: FAIL on electrical and mutants (both in signoff/pending); top: not run | lane-signoff-1 |
+
 
 ## What is closed and what is open
 
 Closed (for this stage):
 
 - The specification with its interface note, plan, integration notes and
-  design review table in doc/.
-- Both Murphi models pass (`make model`), and each of 14 planted rule
-  errors gives a counterexample.
-- The full RTL of both levels, with CQ_DEPTH set to 32 by the first
-  synthesis.
-- The flow from RTL to placed database at both levels, with no global-route
-  overflow and positive functional setup slack at SS.
-- The four-state reset check passes on the RTL.
-- The self-checking bench: all twelve runs pass on the RTL, among them the
-  workload at 4.0 updates per cycle.
+  design review table in doc/; both Murphi models pass (`make model`).
+- The full RTL of both levels (CQ_DEPTH 32). RTL freeze is not declared.
+- The self-checking bench: twelve runs, on RTL and on the lane's netlists;
+  the top's mutant draw (29 of 30) and coverage are in CI.
+- The lane from RTL to GDS and its hand-off views (`make views
+  LEVEL=gue_lane`): scan enable tree, clock tree, scan chains cut again
+  by leaf clock net, hold repair, routing with no router markers, fill,
+  GDS. Its sign-off passes timing in both modes at every corner, IR drop,
+  DRC, LVS, equivalence, crossings, power and gate simulation.
+- The lane's scan shift simulation through all eight chains of the routed
+  netlist, and its Vt mix (0% SLVT).
 
 Open:
 
-- Mutants: 25 of 30 caught over all modules, one short of the bar; the five
-  survivors (three in the conflict queue, two in the spill buffer) need
-  sharper bench cases and stand in signoff/pending. Control mutants pass.
-  Coverage is not yet in CI.
-- Placement figures come from the RTL before commit 070afe1, which only
-  rewrote the owner-tag write mask as an equal decode; the levels have not
-  been placed again since.
-- Clock trees, routing, GDS, IR drop, the hand-off views and a whole
-  `signoff run` at either level.
-- Hold repair, and the flow-mode slack with the test pins free (the
-  scan-enable net is buffered as a chain).
-- The late kit update and its ECO.
+- The lane's sign-off fails on electrical (17 slew misses, one input
+  without a buffer) and on its own mutant draw (25 of 30, control 13 of
+  20); both stand in signoff/pending with their figures.
+- The top: routed in a first, dirty pass (global routing left 38,745
+  overflows on M2 to M6 around the spill RAMs in the band, and detailed
+  routing stops after three iterations). Its GDS, views, sign-off run, IR
+  drop, four-state netlist run, scan shift and the flat timing of the
+  hierarchy have not been run on a routed top. The band needs a new
+  macro arrangement before the top can route clean.
+- The top was placed against the lane's views as routed; its stages are
+  rebuilt by make from the committed files.
+- RTL freeze, and the late kit update with its ECO.
+
 
 ## Using the repository
 
 The project needs, on PATH: the `signoff` command (the project's sign-off),
-Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for
-`make model`. The ASAP7 kit is read from OpenROAD-flow-scripts at
-`$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
+Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLayout, Verilator,
+Icarus Verilog, and rumur for `make model`. The ASAP7 kit is read from
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`; no kit file is
+copied into the repository.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what is missing and runs `make ci` |
-| `make ci` | Bench through `signoff`, lane flow to placement, target check, early sign-off of both levels, four-state reset check |
-| `make place LEVEL=gue_lane` or `LEVEL=gue_top` | Synthesis, floorplan, power grid and placement, one database a stage under build/ |
+| `make ci` | Bench, mutants and coverage through `signoff`, lane flow to placement, target check, early sign-off of both levels, four-state reset check |
+| `make gds LEVEL=gue_lane` or `LEVEL=gue_top` | Synthesis, floorplan, power grid, placement, clock tree, routing, routed repair, netlist, parasitics and GDS, one database a stage under build/ |
+| `make views LEVEL=...` | Hand-off views in build/LEVEL/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make signoff` | Both levels from scratch to their views, `signoff run` on each, and the project's own checks (hours) |
 | `make check-targets LEVEL=...` | Floorplan and scan targets on the placed database |
-| `make vt-mix LEVEL=...` | Threshold-voltage mix of the placed database |
+| `make vt-mix LEVEL=...` | Threshold-voltage mix of the final (or placed) database |
+| `make scan-shift LEVEL=...` | Shift simulation through every chain of the routed netlist |
+| `make flat-timing` | The whole hierarchy in OpenSTA, both corners and modes |
 | `make fourstate` | Four-state (Icarus) reset simulation |
+| `make ir-sources` | Writes the top's bump sources for sign-off from its power grid |
 | `make model` | Both Murphi models (not in CI, about six minutes) |
-| `signoff run signoff/gue_top.toml` | Sign-off of the top; `signoff/gue_lane.toml` for the lane |
 
 A stage is redone only when the content of its inputs or its settings
 change. build/ may be a link to a cache folder; everything in it is rebuilt
@@ -108,8 +118,8 @@ from committed files.
 | models/ | Behavioural models of the three SRAM macros |
 | tb/ | Self-checking testbench and reference model |
 | constraints/ | SDC by level and mode (func, shift) |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the settings |
-| signoff/ | Sign-off configuration and the specification's limits |
+| flow/ | Yosys, OpenROAD and KLayout scripts, one per stage, and the settings |
+| signoff/ | Sign-off configuration, the specification's limits, the top's bump sources, open items |
 | designs/ | Design descriptions for `signoff` |
 | model/ | Murphi models of the owner-tag protocol and the lane pipeline |
 | doc/ | Plan, interface, integration notes, design review, protocol models |
