@@ -705,9 +705,14 @@ must have M9 straps of its rail below it. The sign-off's sources sit at
 points on those straps under each pad. The outline holds about 30 bumps per
 rail (estimate).
 
-No IR run has been made at either level. The layer RC of M8 and M9 and the
-bump sources for the sign-off are not set yet, and whether the M9 straps
-lie under the pads of their rail has not been checked.
+``make ir-sources`` writes the top's sources for the sign-off from its
+power grid: the VDD grid starts on the VDD strap nearest to 20 um from the
+die's corner, and each pad gets three points along every strap of its rail
+that crosses it. It fails if a pad has no strap of its rail below it. On
+the current grid that gives 30 VDD pads and 25 VSS pads. The sign-off uses
+the kit's layer resistances for M8 and M9 whatever the flow sets, so the
+flow sets none. The lane's drop is 0.799% from its M6 pins
+(``lane-signoff-1``); the top has not had an IR run yet.
 
 The 3% static limit applies from the bump to the cell, and a lane cell sees
 the top's drop to its lane's M6 pins plus the drop inside the lane, so the
@@ -765,9 +770,12 @@ M7, in the router's estimates and in extraction.
 Measured figures
 ----------------
 
-Every figure from placement was taken with ideal clocks, without
-``repair_timing`` and with typical-only SRAM views, so it is an estimate.
-Setup figures are functional, with ``scan_en`` and ``test_mode`` held low.
+Figures up to placement were taken with ideal clocks and the placer's wire
+estimates, and those after the clock tree with propagated clocks and
+placement wires, so both are estimates. The lane's sign-off figures rest
+on extracted parasitics; all use typical-only SRAM views with a 10%
+derate. Setup figures are functional, with ``scan_en`` and ``test_mode``
+held low.
 
 ============================== ======================== ====================== ====================
 Figure                         Value                    Run                    Kind
@@ -776,16 +784,20 @@ Lane cells, depth 16 / 24 / 32 11,020 / 13,653 / 16,474 ``lane-synth-depth``   s
 Lane flip-flops, same depths   3,323 / 4,161 / 5,062    ``lane-synth-depth``   synthesis
 Top cells                      27,304                   ``top-place-1``        synthesis
 Lane core                      114.21 x 76.14 um, 51.8% ``lane-place-depth32`` floorplan
-Lane setup slack, SS / FF      +93.8 / +327.4 ps        ``lane-place-depth32`` placement, ideal clocks (estimate)
-Lane hold slack, SS / FF       -7.6 / -9.9 ps           ``lane-place-depth32`` placement, ideal clocks (estimate)
+Lane setup slack, SS / FF      +38.1 / +311.1 ps        ``lane-signoff-1``     sign-off
+Lane hold slack, FF / SS       +6.7 / +27.5 ps          ``lane-signoff-1``     sign-off
+Lane clock latency, skew       275.8 ps, 82.0 ps at SS  ``lane-signoff-1``     sign-off
+Lane power, workload           36.1 mW                  ``lane-signoff-1``     sign-off
+Lane static IR drop            0.799%                   ``lane-signoff-1``     sign-off
+Lane utilization, routed       57.8%                    ``lane-signoff-1``     sign-off
 Top die                        241.272 x 216.0 um       ``top-place-1``        floorplan
-Top setup slack, SS            +96.2 ps                 ``top-place-1``        placement, ideal clocks (estimate)
-Top global-route overflow      0                        ``top-place-1``        placement, ideal clocks (estimate)
+Top setup slack, SS            -11.7 ps                 ``top-route-1``        clock tree (estimate)
+Top hold slack, FF             +7.9 ps                  ``top-route-1``        clock tree (estimate)
+Top global-route overflow      38,745                   ``top-route-1``        global route
 ============================== ======================== ====================== ====================
 
-The top's setup figure holds once scan data between ``core_clk`` and
-``fab_clk`` into scan inputs is excluded from the functional mode. The
-placement run itself reported -545.9 ps on those paths before the exception
-was written, and the shift mode still times them. Hold repair, clock tree
-synthesis, routing, IR analysis and the flat timing check have not been
-run.
+The lane's 6 ps of hold slack at FF is close to the 4 to 6 ps by which
+flat timing of a hierarchy can read hold inside a block worse than the
+block alone, so the flat timing check matters here; it has not been run
+on a routed top yet. The lane's IR drop uses all but 0.001 points of its
+share.
