@@ -146,9 +146,9 @@ Chain Lane chain       Top chain (with 4 lanes) Output
 7     633, inverted    3,394                    true
 ===== ================ ======================== =========
 
-Lengths are in flip-flops, as traced by ``make scan-shift`` on the placed
-netlists; the clock tree stage cuts the chains again from the same
-flip-flops, so the lengths hold after routing.
+Lengths are in flip-flops, as traced and shifted through by ``make
+scan-shift`` on the routed lane netlist and on the top's netlist after its
+clock tree.
 
 Registers
 ---------

@@ -32,19 +32,23 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose
 
 # REPAIR ON ROUTED WIRES
 # Slew and capacitance first, then setup and hold, each followed by an
-# incremental route of the nets that moved.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental
+# incremental route of the nets that moved. The top's first pass skips it:
+# on its congested global route, repair_design ran for half an hour on one
+# thread without finishing its first iteration.
+if {$::env(ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental
+}
 
 check_placement -verbose
 global_connect

@@ -86,11 +86,13 @@ ROUTE_ALLOW_CONGESTION_top = 1
 # Each extra iteration of global routing took about a minute at the top.
 ROUTE_CONGESTION_ITERATIONS_lane = 50
 ROUTE_CONGESTION_ITERATIONS_top = 5
-# The top's first pass stops detailed routing after three iterations. The
+ROUTE_REPAIR_lane = 1
+ROUTE_REPAIR_top = 0
+# The top's first pass stops detailed routing after one iteration. The
 # lane reached no violations at its eighth, and each of its first three
 # took 10 to 17 minutes on eight threads.
 ROUTE_END_ITERATION_lane = 64
-ROUTE_END_ITERATION_top = 3
+ROUTE_END_ITERATION_top = 1
 # Fill goes in after detailed routing, so only the fillers without metal
 # of their own are used.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

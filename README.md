@@ -44,7 +44,7 @@ the clock tree rest on the tools' wire estimates.
 | One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-place-2 |
 | SLVT at most 35% of cells at each level | 0.0% lane (routed), 0.0% top (placed) | `make vt-mix` |
 | Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top not run | lane-signoff-1 |
-| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633 shifted through in the routed netlist; top 8 of 3,388 to 3,394 (placed netlists) | `make scan-shift` |
+| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, shifted through in the routed netlist; top 8 chains of 3,388 to 3,394 with the four routed lanes, shifted through in the top's clock-tree netlist (its routed netlist does not exist yet) | `make scan-shift` |
 | DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes | lane-signoff-1 |
 | Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-1, lane-synth-depth |
 | Sign-off at partition and top | lane: FAIL on electrical and mutants (both in signoff/pending); top: not run | lane-signoff-1 |
@@ -65,7 +65,9 @@ Closed (for this stage):
   GDS. Its sign-off passes timing in both modes at every corner, IR drop,
   DRC, LVS, equivalence, crossings, power and gate simulation.
 - The lane's scan shift simulation through all eight chains of the routed
-  netlist, and its Vt mix (0% SLVT).
+  netlist, the top's through its clock-tree netlist with the routed lanes,
+  the four-state reset check on the routed lane's netlist, and the lane's
+  Vt mix (0% SLVT).
 
 Open:
 
