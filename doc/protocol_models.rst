@@ -271,3 +271,22 @@ What was not checked
 - The changed-ID buffer and its credit, sts outputs, the reset and
   initialisation sequence, and the update unit's arithmetic.
 - Starvation under unbroken input, as noted above.
+
+Bench cases
+-----------
+
+Each trace has a phase of its own in one of the bench's twelve runs,
+marked by a comment that names it in ``tb/gue_tb_env.sv``.
+
+=================================================== =========== ==============================================
+Counterexample                                      Run         Phase
+=================================================== =========== ==============================================
+Message 1, pipeline 3: number only                  wrap        tags across a wrap; idle-pass pairs
+Message 2, pipeline 5: reader counted               wrap        tags across a wrap, readers
+Message 3, pipeline 4: replay not pending           conflicts   A in write-back, B waiting, C fresh
+Message 4, pipelines 1 and 2: enter-ready, S6       conflicts   same line again after 1 to 8 issues
+Message 5: word head                                registers   word head: one update, then a fence
+Message 6, pipeline 7: no access hold               fabric      loads beside updates
+Pipeline 6: no tag bypass                           conflicts   four updates of one vertex in every beat
+Pipeline 8: no drain hold                           fabric      a drain behind each load
+=================================================== =========== ==============================================

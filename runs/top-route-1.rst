@@ -1,0 +1,60 @@
+top-route-1: the top's clock tree and a first, dirty route
+==========================================================
+
+``make route LEVEL=gue_top`` against the routed lane's views
+(``lane-signoff-1``), with placement density 0.50, at most five extra
+congestion iterations in global routing, routing through its overflow, no
+repair on the global-route wires and detailed routing stopped after one
+iteration. Two earlier attempts were stopped: one whose global routing
+ran 50 extra congestion iterations of about a minute each, and one whose
+``repair_design`` on the congested global route ran for half an hour on
+one thread without finishing its first iteration.
+
+Clock tree
+----------
+
+With the lanes' clock pins as sinks, the tree builder balanced the top's
+registers against the lanes' insertion delay by putting hundreds of delay
+buffers ahead of them; a trial on the placed lane's views read 3.6 ns of
+latency at a top register::
+
+  delaybuf_870_core_clk/Y ... delaybuf_903_core_clk/Y   (17 ps each)
+  clock network delay (propagated)   3686.70
+
+The lane pins now leave the tree builder's input and get a short tree of
+their own (a root ``BUFx12f`` amid the pins and one beside each pin), and
+a delay line of ``BUFx4`` stages goes ahead of the top's own tree, sized
+in the repair stage from the lanes' insertion delay at SS::
+
+  cts: lanes' registers at 460.0 ps (pins 178.7 ps, insertion 281.3 ps),
+       top's registers at 443.2 ps after 3 delay buffers
+
+The top's registers then sit 17 ps ahead of the lanes' on average. After
+repair (1,639 hold buffers) the estimate is -11.7 ps of setup at SS, on
+the ``scan_out`` ports, whose lane outputs drive 49 fF across the top
+without a buffer, and +7.9 ps of hold at FF.
+
+Band congestion
+---------------
+
+The placement check already overflowed, mostly on M6, between x = 60 and
+110 um across the whole height of the band, which is where the two spill
+RAMs (16.7 x 42 um each, M1 to M4 blocked) stand side by side::
+
+  M6              401073        121338           30.25%             5 /  0 / 2407
+  Total          2895025        678807           23.45%            11 /  2 / 2707
+
+Every horizontal net that crosses the middle of the band must pass over
+the RAMs on M6. A lower placement density (0.50 against 0.62) made it
+worse (2,707 overflows against 1,944). With the flow's 0.25 layer
+adjustment, global routing left::
+
+  M2              364835        166338           45.59%             7 /  1 / 9293
+  M3              501829        222884           44.41%             1 /  5 / 14620
+  M6              272966        112648           41.27%             9 /  0 / 7569
+  Total          2092027        749655           35.83%            28 / 12 / 38745
+
+The cure is in the floorplan, not in the settings: the spill RAMs need a
+position that leaves the band's horizontal layers free across its middle,
+for example turned so that they stand along the band's south edge, or
+split to the two ends of the crossbar. That has not been tried.

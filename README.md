@@ -75,8 +75,9 @@ Open:
   without a buffer) and on its own mutant draw (25 of 30, control 13 of
   20); both stand in signoff/pending with their figures.
 - The top: routed in a first, dirty pass (global routing left 38,745
-  overflows on M2 to M6 around the spill RAMs in the band, and detailed
-  routing stops after three iterations). Its GDS, views, sign-off run, IR
+  overflows on M2 to M6 around the spill RAMs in the band, the repair on
+  global-route wires is skipped, and detailed routing stops after one
+  iteration). Its GDS, views, sign-off run, IR
   drop, four-state netlist run, scan shift and the flat timing of the
   hierarchy have not been run on a routed top. The band needs a new
   macro arrangement before the top can route clean.
