@@ -88,9 +88,9 @@ ROUTE_CONGESTION_ITERATIONS_lane = 50
 ROUTE_CONGESTION_ITERATIONS_top = 5
 ROUTE_REPAIR_lane = 1
 ROUTE_REPAIR_top = 0
-# The top's first pass stops detailed routing after one iteration. The
-# lane reached no violations at its eighth, and each of its first three
-# took 10 to 17 minutes on eight threads.
+# The top's first pass stops detailed routing after its second iteration
+# (they count from 0). The lane reached no violations at its eighth, and
+# each of its first three took 10 to 17 minutes on eight threads.
 ROUTE_END_ITERATION_lane = 64
 ROUTE_END_ITERATION_top = 1
 # Fill goes in after detailed routing, so only the fillers without metal

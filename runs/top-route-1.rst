@@ -4,11 +4,13 @@ top-route-1: the top's clock tree and a first, dirty route
 ``make route LEVEL=gue_top`` against the routed lane's views
 (``lane-signoff-1``), with placement density 0.50, at most five extra
 congestion iterations in global routing, routing through its overflow, no
-repair on the global-route wires and detailed routing stopped after one
-iteration. Two earlier attempts were stopped: one whose global routing
-ran 50 extra congestion iterations of about a minute each, and one whose
-``repair_design`` on the congested global route ran for half an hour on
-one thread without finishing its first iteration.
+repair on the global-route wires and detailed routing stopped after its
+second iteration (``-droute_end_iter 1``). Two earlier attempts were
+stopped: one whose global routing ran 50 extra congestion iterations of
+about a minute each, and one whose ``repair_design`` on the congested
+global route ran for half an hour on one thread without finishing its
+first iteration. Its first detailed iteration ended with 183,322 router
+markers after 24 minutes on eight threads.
 
 Clock tree
 ----------

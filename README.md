@@ -76,10 +76,10 @@ Open:
   20); both stand in signoff/pending with their figures.
 - The top: routed in a first, dirty pass (global routing left 38,745
   overflows on M2 to M6 around the spill RAMs in the band, the repair on
-  global-route wires is skipped, and detailed routing stops after one
-  iteration). Its GDS, views, sign-off run, IR
-  drop, four-state netlist run, scan shift and the flat timing of the
-  hierarchy have not been run on a routed top. The band needs a new
+  global-route wires is skipped, and detailed routing stops after its
+  second iteration; the first ended with 183,322 router markers). Its
+  GDS, views, sign-off run, IR drop, four-state netlist run, scan shift
+  and the flat timing of the hierarchy have not been run on a routed top. The band needs a new
   macro arrangement before the top can route clean.
 - The top was placed against the lane's views as routed; its stages are
   rebuilt by make from the committed files.
