@@ -60,3 +60,24 @@ The cure is in the floorplan, not in the settings: the spill RAMs need a
 position that leaves the band's horizontal layers free across its middle,
 for example turned so that they stand along the band's south edge, or
 split to the two ends of the crossbar. That has not been tried.
+
+Result
+------
+
+Detailed routing ended its second iteration with 54,591 router markers
+(183,322 after the first), then fill and the views followed. Flat timing
+of the hierarchy (``make flat-timing``, both netlists, each lane's SPEF
+under its instance) on this route:
+
+============ ================= ================= ============ ============
+Mode, corner Setup WNS         Setup TNS         Hold WNS     Hold TNS
+============ ================= ================= ============ ============
+func, SS     -265.1 ps         -7,810.8 ps       -15.4 ps     -123.9 ps
+func, FF     +66.0 ps          0                 -46.7 ps     -2,776.7 ps
+shift, SS    +326.2 ps         0                 -12.9 ps     -34.7 ps
+shift, FF    +638.6 ps         0                 -21.3 ps     -158.1 ps
+============ ================= ================= ============ ============
+
+The worst setup path at SS runs into the core reset-status flag's
+recovery check from the reset synchronizer. None of this has had the
+repair on routed wires that the lane had.

@@ -50,7 +50,9 @@ foreach lane $lanes {
 }
 
 proc read_parasitics {args} {
-  tee -variable text -quiet [concat read_spef $args]
+  sta::redirect_string_begin
+  read_spef {*}$args
+  set text [sta::redirect_string_end]
   if {[regexp -line {^(Warning|Error).*} $text line]} {
     fail "read_spef $args: $line"
   }
@@ -67,15 +69,28 @@ read_sdc constraints/gue_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Every net of every lane must be annotated, or the lane's paths would be
-# timed with no wires.
-tee -variable text -quiet {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# timed with no wires. A driver with nothing to drive, such as the clock
+# tree's dummy loads, has no net to annotate and is left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
   fail "no parasitic annotation summary"
 }
-if {$unannotated > 0} {
-  puts $text
-  fail "$unannotated drivers without parasitics"
+set unannotated {}
+foreach line [split $text \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend unannotated $name
+  }
 }
+if {[llength $unannotated] > 0} {
+  fail "[llength $unannotated] drivers with loads but without parasitics, among them [lrange $unannotated 0 4]"
+}
+puts "flat-timing: every driven net annotated ($listed drivers without loads left out)"
 
 # SLACK
 set setup [sta::worst_slack_cmd max]

@@ -30,9 +30,9 @@ the clock tree rest on the tools' wire estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +38.1 ps (sign-off, extracted); top not routed to sign-off yet, -11.7 ps after its clock tree (estimate) | lane-signoff-1, top-route-1 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +38.1 ps (sign-off, extracted); whole hierarchy -265.1 ps in flat timing on the top's first, dirty route (open) | lane-signoff-1, top-route-1 (`make flat-timing`) |
 | fab_clk 700 MHz, setup slack at SS >= 0 | +395 ps at placement (ideal clocks, estimate) | top-place-2 |
-| Hold slack >= 0 at every corner | lane +6.7 ps at FF; top +7.9 ps after its clock tree (estimate) | lane-signoff-1, top-route-1 |
+| Hold slack >= 0 at every corner | lane +6.7 ps at FF; whole hierarchy -46.7 ps at FF in flat timing (open) | lane-signoff-1, top-route-1 (`make flat-timing`) |
 | Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; lane port skew 17.9 ps | lane-signoff-1 |
 | Slew, capacitance, fanout within the kit's limits | lane: 17 pins up to 337.7 ps against 320 ps (open) | lane-signoff-1 |
 | Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-1 (bench) |
@@ -77,9 +77,12 @@ Open:
 - The top: routed in a first, dirty pass (global routing left 38,745
   overflows on M2 to M6 around the spill RAMs in the band, the repair on
   global-route wires is skipped, and detailed routing stops after its
-  second iteration; the first ended with 183,322 router markers). Its
-  GDS, views, sign-off run, IR drop, four-state netlist run, scan shift
-  and the flat timing of the hierarchy have not been run on a routed top. The band needs a new
+  second iteration, which left 54,591 router markers). Its GDS and
+  hand-off views are built from that route. Flat timing of the hierarchy
+  reads -265.1 ps of setup at SS and -46.7 ps of hold at FF (listed in
+  signoff/pending). The top's `signoff run` was started on this route and
+  had not finished when this commit was made; its IR drop, the four-state
+  run and scan shift on the routed top netlist have not been run. The band needs a new
   macro arrangement before the top can route clean.
 - The top was placed against the lane's views as routed; its stages are
   rebuilt by make from the committed files.
