@@ -78,6 +78,15 @@ shift, SS    +326.2 ps         0                 -12.9 ps     -34.7 ps
 shift, FF    +638.6 ps         0                 -21.3 ps     -158.1 ps
 ============ ================= ================= ============ ============
 
-The worst setup path at SS runs into the core reset-status flag's
-recovery check from the reset synchronizer. None of this has had the
-repair on routed wires that the lane had.
+The worst setup path at SS starts at lane 0's ``chg_valid`` pin register
+and crosses the top to a ``VERTEX_BASE`` register through the fence logic.
+Two repair buffers on the way take 145 and 297 ps on long wires, and the
+lane's register sees its clock 72 ps after the top's (548 against
+475 ps), so the delay line is short by that much in flat timing. None of
+this has had the repair on routed wires that the lane had::
+
+  u_lane0/chg_valid$_SDFF_PN0_/CLK    547.75
+  place5757/Y (BUFx3_ASAP7_75t_R)    297.04  1102.88
+  _32027_/Y (OA211x2_ASAP7_75t_L)    279.47  1874.20
+  u_config.vertex_base[4]$_SDFFE_PN0P_/CLK   clock 475.31
+  slack -265.09
