@@ -73,3 +73,9 @@ reason = "link flags of the fabric port, the core reset-status flag and the sync
 scheme = "qualified"
 from = ["req_storage*", "rsp_storage*"]
 reason = "FIFO words, read only behind the synchronized Gray write pointer of their FIFO"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch closes the fab_clk segment of each top chain, so that scan data crosses into the core_clk segment half a shift cycle later"
