@@ -90,3 +90,14 @@ this has had the repair on routed wires that the lane had::
   _32027_/Y (OA211x2_ASAP7_75t_L)    279.47  1874.20
   u_config.vertex_base[4]$_SDFFE_PN0P_/CLK   clock 475.31
   slack -265.09
+
+The flat timing check was seen to fail on bad inputs
+(``tests/cases/flat_timing_damage.sh``): with the lane's SPEF cut in half
+it reported 40,523 drivers with loads but without parasitics, and with the
+lane netlist missing it stopped at the unreadable file.
+
+The top's own ``signoff run`` on this route was started before this record
+was committed; at that time lock, size, grid, crossings, design, bench and
+coverage had passed, structure had failed on the eight lockup latches (now
+allowed with their reason), and equivalence on the lanes' scan inputs (in
+signoff/pending). Its other checks had not reported.
