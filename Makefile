@@ -68,12 +68,14 @@ kit: $(KIT_FILES)
 # file redoes nothing.
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(MACRO_NAMES) $(THREADS)
 SYNTH_SETTINGS = $(KIT_SETTINGS) | $(DONT_USE) | $(SYNTH_ABC_PERIOD_PS) | $(CQ_DEPTH) | $(BLACK_BOXES) | $(RTL_DIRS)
-FLOORPLAN_SETTINGS = $(KIT_SETTINGS) | $(LANE_UTILIZATION) $(LANE_ASPECT) $(LANE_CHANNEL_MIN_UM) $(LANE_TAG_PATTERN) \
-  $(LANE_PIN_GROUPS) | $(TOP_LANE_CHANNEL_UM) $(TOP_BAND_UM) $(TOP_BAND_CLEARANCE_UM) $(TOP_SPILL_CHANNEL_UM) \
-  $(TOP_M7_RESERVED_PERIOD_UM) $(TOP_M7_RESERVED_WIDTH_UM)
-PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF_LOADS) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
+FLOORPLAN_SETTINGS_lane = $(KIT_SETTINGS) | $(LANE_UTILIZATION) $(LANE_ASPECT) $(LANE_CHANNEL_MIN_UM) \
+  $(LANE_TAG_PATTERN) $(LANE_PIN_GROUPS)
+FLOORPLAN_SETTINGS_top = $(KIT_SETTINGS) | $(TOP_LANE_CHANNEL_UM) $(TOP_BAND_UM) $(TOP_BAND_CLEARANCE_UM) \
+  $(TOP_SPILL_CHANNEL_UM) $(TOP_M7_RESERVED_PERIOD_UM) $(TOP_M7_RESERVED_WIDTH_UM)
+FLOORPLAN_SETTINGS = $(FLOORPLAN_SETTINGS_$(LEVEL_SHORT))
+PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF_LOADS) $(PORT_BUFFER) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
 CTS_SETTINGS = $(PLACE_SETTINGS) | $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS)$(if $(filter 1,$(ROUTE_ALLOW_CONGESTION)), allow-congestion $(ROUTE_CONGESTION_ITERATIONS) repair $(ROUTE_REPAIR))
+ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS) | $(ROUTE_ALLOW_CONGESTION) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_SLEW_MARGIN)
 COMMON_TCL = flow/kit.tcl
 
 synth: kit
@@ -109,9 +111,16 @@ route: cts
 	  "$(LEVEL_DIR)/5_cts_repair.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/route.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
 	  "$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl
 
-finish: route
+# Slew and hold once more on the extracted wires, and only the nets that
+# change are routed again.
+repair: route
+	@$(STAGE) 6_repair $(LEVEL_DIR)/6_repaired.odb \
+	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/routed_repair.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(RCX_RULES)" $(OPENROAD) flow/routed_repair.tcl
+
+finish: repair
 	@$(STAGE) 6_finish $(LEVEL_DIR)/6_final.spef \
-	  "$(LEVEL_DIR)/6_final.odb $(LEVEL_VIEWS) flow/finish.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/6_repaired.odb $(LEVEL_VIEWS) flow/finish.tcl $(COMMON_TCL)" \
 	  "$(KIT_SETTINGS) $(RCX_RULES)" $(OPENROAD) flow/finish.tcl
 
 # The lane's GDS goes into the top's.
@@ -190,7 +199,7 @@ lane-views:
 ci-flow:
 	@$(MAKE) --no-print-directory place LEVEL=gue_lane
 
-.PHONY: kit synth floorplan pdn place cts route finish gds image image-routed abstract views lane-views lane-gds flat-timing ir-sources signoff ci-flow check-targets ci
+.PHONY: kit synth floorplan pdn place cts route repair finish gds image image-routed abstract views lane-views lane-gds flat-timing ir-sources signoff ci-flow check-targets ci
 
 # OWN CHECKS
 include tests/checks.mk

@@ -626,10 +626,20 @@ M6, and its power pins are the M6 straps.
 Top
 ~~~
 
-The top is 241.272 x 216.0 um (``top-place-1``):
+The top is 241.272 x 235.98 um (``top-route-2``):
 
 - width 0.432 + 2 x 115.29 + 9.828 + 0.432 = 241.272 um,
-- height 0.54 + 50.22 + 77.22 + 10.26 + 77.22 + 0.54 = 216.0 um.
+- height 0.54 + 70.2 + 77.22 + 10.26 + 77.22 + 0.54 = 235.98 um.
+
+The band was first 50.22 um high (216.0 um in all), and that top did not
+route (``top-route-1``). Each spill RAM blocks M1 to M4 over 42 um of the
+band's height, so over it the band's horizontal nets have only M6 and the
+strip of M2 and M4 above the RAM. At 50.22 um that is about 700 tracks
+after the router's derating, and 1,166 nets of the placed top cross the
+RAMs' columns. At 70.2 um the strip grows to about 23 um and the column
+holds about 1,600 tracks. The RAMs cannot be turned instead, since their
+pins are 24 nm squares on M4 and the router finds no access point to them
+on a horizontal edge (DRT-0073).
 
 The lanes form a 2 x 2 block: ``u_lane0`` south-west (R0), ``u_lane1``
 south-east (MY), ``u_lane2`` north-west (R0), ``u_lane3`` north-east (MY).
@@ -640,15 +650,15 @@ tracks. The horizontal channel is 10.26 um, a whole number of rows. Soft
 blockages keep the placer's logic out of both channels, which carry the
 buses to the north lanes.
 
-A 50.22 um band along the south edge holds the top's logic and its six
+A 70.2 um band along the south edge holds the top's logic and its six
 macros. The retire banks stand in back-to-back pairs at the top of the band
 under the retire pins of the south lanes (banks 0 and 2 under ``u_lane0``,
 banks 1 and 3 under ``u_lane1``), with their pins facing out. The two spill
 macros stand east of the west pair, mirrored so that their pins face the
 crossbar, each with an 8 um channel of its own, and clear of the middle of
 the band where the fabric port's buses and the clocks come up from the
-south edge. The top's cells take 4,427.9 um2 with scan flip-flops, 32.3% of
-the 13,716.9 um2 outside the lanes and macros.
+south edge. The top's cells take 4,427.9 um2 with scan flip-flops, 23.9% of
+the 18,520.3 um2 outside the lanes and macros.
 
 ============================ ===== ==== ===================================
 Ports                        Edge  Pins Placement
@@ -728,7 +738,7 @@ Top       2.2%  the bump points on M9, lanes as loads
 Power is estimated at about 60 mW: 30 mW for the 20 lane macros at 1.5 mW,
 8.4 mW for the top's macros (four at 1.5 mW, two 256x64 at 1.2 mW), and
 about 20 mW of logic, to be replaced by the workload's activity. That is
-about 1.15 W/mm2 over the 241 x 216 um outline. A single 40 um grid shared
+about 1.05 W/mm2 over the 241 x 236 um outline. A single 40 um grid shared
 by VDD and VSS would give each rail one bump per 56.6 um and put the top's
 drop near 2.4% (estimate), over its share. Each rail therefore has a grid
 of its own.
@@ -801,3 +811,13 @@ flat timing of a hierarchy can read hold inside a block worse than the
 block alone, so the flat timing check matters here; it has not been run
 on a routed top yet. The lane's IR drop uses all but 0.001 points of its
 share.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 070afe1, the last commit that changed rtl/.
+The routed runs after it (``lane-signoff-1``, ``top-route-1`` and those
+recorded later in runs/) called for no change to the RTL, since their
+misses lie in the floorplan, the flow's repair and the bench. A later RTL
+change needs a reason from a report, a review or a failing test, and its
+run record names that reason.

@@ -8,7 +8,7 @@ if {$level eq "gue_top"} {
 } else {
   read_kit_views {}
 }
-read_db $out/6_final.odb
+read_db $out/6_repaired.odb
 
 # NAMES
 # The scan enable tree and the top's clock buffers gave a net the name of

@@ -37,6 +37,34 @@ if {$level eq "gue_top"} {
 }
 scan_enable_tree scan_en $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_LEAF_LOADS)
 
+# PORT BUFFERS
+# An input that reaches anything but flip-flops and buffers gets a buffer of
+# its own at the port (upd_valid also enables a clock gate). Clock ports are
+# left to the tree. insert_buffer crashes when it has to make up the names.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match {*DFF*} [$master getName]] \
+        && ![string match {SDF*} [$master getName]] && ![string match {BUF*} [$master getName]]} {
+      set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+      insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer_$name \
+        -net_name port_$name
+      break
+    }
+  }
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -30,15 +30,14 @@ set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose {*}$congestion \
   -congestion_report_file $reports/route_congestion_markers.rpt
 
-# REPAIR ON ROUTED WIRES
+# REPAIR ON GLOBAL-ROUTE WIRES
 # Slew and capacitance first, then setup and hold, each followed by an
-# incremental route of the nets that moved. The top's first pass skips it:
-# on its congested global route, repair_design ran for half an hour on one
-# thread without finishing its first iteration.
+# incremental route of the nets that moved. Slew is repaired with a margin,
+# since extracted wires read more than the estimate.
 if {$::env(ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
   detailed_placement
   global_route -end_incremental
 

@@ -36,7 +36,11 @@ export LANE_PIN_GROUPS = scan cfg sts chg ret | acc upd
 
 # FLOORPLAN, TOP
 export TOP_LANE_CHANNEL_UM = 10.0
-export TOP_BAND_UM = 50.0
+# Over an upright spill RAM only M6 and the strip above the RAM carry the
+# band's horizontal nets. At 50 um that was about 700 tracks against 1,166
+# nets crossing the RAMs, and global routing overflowed there; 70 um gives
+# about 1,600.
+export TOP_BAND_UM = 70.0
 export TOP_BAND_CLEARANCE_UM = 1.89
 export TOP_MACRO_CHANNEL_MIN_UM = 6.0
 export TOP_SPILL_CHANNEL_UM = 8.0
@@ -52,13 +56,11 @@ export TOP_ROUTING_LAYERS = M1-M7
 # scan_en and test_mode stay free in the flow, so repair sees the shift paths.
 export GUE_TEST_PINS = free
 export TEST_PINS = scan_en test_mode
-# The top's band overflows M6 over the spill RAMs: 1,944 overflows in the
-# placement check at 0.62 and 2,707 at 0.50, so spreading the cells does
-# not cure it. The routed top of this pass was placed at 0.50.
 PLACE_DENSITY_lane = 0.62
 PLACE_DENSITY_top = 0.50
 export SCAN_SYNC_FIRST = *.meta*
 export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 # Loads on one leaf of the scan enable tree. The quadrants halve in both
 # directions, so the lane's 5,000 loads end at 20 a leaf with 24, and the
 # top's 6,900 would end at 7 a leaf.
@@ -79,20 +81,20 @@ export HOLD_MARGIN_PS = 10
 
 # ROUTING
 export ROUTE_LAYER_ADJUSTMENT = 0.25
-# The top's first pass routes even where global routing leaves overflow, so
-# that every check gets a figure; detailed routing then reports the misses.
 ROUTE_ALLOW_CONGESTION_lane = 0
-ROUTE_ALLOW_CONGESTION_top = 1
-# Each extra iteration of global routing took about a minute at the top.
+ROUTE_ALLOW_CONGESTION_top = 0
 ROUTE_CONGESTION_ITERATIONS_lane = 50
-ROUTE_CONGESTION_ITERATIONS_top = 5
+ROUTE_CONGESTION_ITERATIONS_top = 50
 ROUTE_REPAIR_lane = 1
-ROUTE_REPAIR_top = 0
-# The top's first pass stops detailed routing after its second iteration
-# (they count from 0). The lane reached no violations at its eighth, and
-# each of its first three took 10 to 17 minutes on eight threads.
+ROUTE_REPAIR_top = 1
+# Percent of the Liberty slew limit kept free on global-route wires.
+export ROUTE_SLEW_MARGIN = 15
+# Percent kept free when slew is repaired again on the extracted wires.
+export ROUTED_SLEW_MARGIN = 5
+# The lane reached no violations at its eighth iteration, and each of its
+# first three took 10 to 17 minutes on eight threads.
 ROUTE_END_ITERATION_lane = 64
-ROUTE_END_ITERATION_top = 1
+ROUTE_END_ITERATION_top = 64
 # Fill goes in after detailed routing, so only the fillers without metal
 # of their own are used.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

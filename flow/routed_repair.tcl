@@ -1,0 +1,102 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set_thread_count $::env(THREADS)
+set out $::env(LEVEL_DIR)
+set reports $out/reports
+set level $::env(LEVEL)
+
+# VIEWS AND CONSTRAINTS
+if {$level eq "gue_top"} {
+  read_kit_views {SS FF} $::env(LANE_DIR)/gue_lane.lef $::env(LANE_DIR)/gue_lane_%s.lib
+  set top_layer [lindex [split $::env(TOP_ROUTING_LAYERS) -] 1]
+} else {
+  read_kit_views {SS FF}
+  set top_layer [lindex [split $::env(LANE_ROUTING_LAYERS) -] 1]
+}
+read_db $out/6_final.odb
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(RC_SCRIPT)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# On long nets with many loads the global route's estimate read half the
+# slew of the extracted wires (176 against 338 ps on one lane net), so slew
+# and hold are repaired again here, on extracted parasitics. The technology LEF gives
+# the cuts no resistance; they take the RC script's values.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/routed_extracted.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $reports/routed_extracted.spef
+}
+
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+set slew_misses [slew_violations]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "repair: %d slew and capacitance violations, hold WNS %.1f ps on the extracted wires" $slew_misses $hold]
+
+# SLEW AND HOLD REPAIR
+# Only what sign-off would fail starts a repair, which then aims at the
+# flow's margins. Routed cells stay where they are: only new and resized
+# cells are legalized, and only their nets are routed again.
+if {$slew_misses > 0 || $hold < 0} {
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "repair: [llength $changed] cells new or resized, [dict size $rerouted] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  check_supplies
+}
+
+write_db $out/6_repaired.odb
