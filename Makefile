@@ -115,8 +115,10 @@ route: cts
 # change are routed again.
 repair: route
 	@$(STAGE) 6_repair $(LEVEL_DIR)/6_repaired.odb \
-	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/routed_repair.tcl flow/checks.tcl $(COMMON_TCL)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(RCX_RULES)" $(OPENROAD) flow/routed_repair.tcl
+	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(RCX_RULES)" \
+	  sh -c "EXTRACT_DB=$(LEVEL_DIR)/6_final.odb EXTRACT_SPEF=$(LEVEL_DIR)/reports/routed_extracted.spef \
+	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl"
 
 finish: repair
 	@$(STAGE) 6_finish $(LEVEL_DIR)/6_final.spef \

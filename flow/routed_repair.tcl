@@ -25,14 +25,8 @@ set block [ord::get_db_block]
 # EXTRACTED WIRES
 # On long nets with many loads the global route's estimate read half the
 # slew of the extracted wires (176 against 338 ps on one lane net), so slew
-# and hold are repaired again here, on extracted parasitics. The technology LEF gives
-# the cuts no resistance; they take the RC script's values.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/routed_extracted.spef
+# and hold are judged again here, on the parasitics that extract.tcl wrote
+# in a session of its own.
 foreach corner {SS FF} {
   read_spef -corner $corner $reports/routed_extracted.spef
 }
