@@ -712,14 +712,14 @@ use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
 Power enters on M9 from flip-chip bumps. There is one 40 um bump grid for
 each rail, with the VDD and VSS grids offset by 20 um, and each 16 um pad
 must have M9 straps of its rail below it. The sign-off's sources sit at
-points on those straps under each pad. The outline holds about 30 bumps per
+points on those straps under each pad. The outline holds about 30 to 36 bumps per
 rail (estimate).
 
 ``make ir-sources`` writes the top's sources for the sign-off from its
 power grid: the VDD grid starts on the VDD strap nearest to 20 um from the
 die's corner, and each pad gets three points along every strap of its rail
 that crosses it. It fails if a pad has no strap of its rail below it. On
-the current grid that gives 30 VDD pads and 25 VSS pads. The sign-off uses
+the current grid that gives 36 VDD pads and 25 VSS pads. The sign-off uses
 the kit's layer resistances for M8 and M9 whatever the flow sets, so the
 flow sets none. The lane's drop is 0.799% from its M6 pins
 (``lane-signoff-1``); the top has not had an IR run yet.

@@ -223,7 +223,10 @@ foreach {patterns from to} $south_groups {
   set_io_pin_constraint -pin_names [ports_matching $patterns] \
     -region bottom:[expr {$from * $die_width}]-[expr {$to * $die_width}]
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# At two tracks apart the 263 ingress pins packed into the upper 20 um of
+# the west edge, and global routing overflowed M6 there (379 overflows), so
+# pins stand at least five tracks apart.
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 5 -min_distance_in_tracks
 
 # REPORT
 set report [open $reports/floorplan.rpt w]

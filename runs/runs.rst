@@ -9,22 +9,24 @@ sign-off rows are the ``signoff`` command's, on extracted parasitics. Area
 is the standard cell area that OpenROAD or ``signoff`` reports, with the
 utilization of the core.
 
-==================== ========== ========== ======== ========= ========== ===== ================= ========
-Run                  Level      Stage      WNS (ps) TNS (ps)  Hold (ps)  Over- DRC               Commit
+==================== ========== ========== ======== ========= ========== ====== ================= ========
+Run                  Level      Stage      WNS (ps) TNS (ps)  Hold (ps)  Over-  DRC               Commit
                                                                          flow
-==================== ========== ========== ======== ========= ========== ===== ================= ========
-lane-synth-depth     gue_lane   synthesis  --       --        --         --    not run           6b3d1c1
-lane-place-depth32   gue_lane   placement  +93.8    0         -9.9       0     not run           09d6dc6
-top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0     not run           none
-top-place-2          gue_top    placement  +94.1    0         -14.6      0     not run           09d6dc6
-top-place-3          gue_top    placement  +119.8   0         -14.4      2,334 not run           none
-top-place-4          gue_top    placement  +94.1    0         -14.6      0     not run           see below
-bench-1              gue_top    RTL bench  --       --        --         --    --                6faaa6e
-mutants-1            gue_top    mutants    --       --        --         --    --                070afe1
-mutants-2            gue_top    mutants    --       --        --         --    --                see below
-lane-route-1         gue_lane   routing    +25.2    0         +10.0      0     0 (router)        d06a8ad
-lane-signoff-1       gue_lane   sign-off   +38.1    0         +6.7       0     0                 see below
-==================== ========== ========== ======== ========= ========== ===== ================= ========
+==================== ========== ========== ======== ========= ========== ====== ================= ========
+lane-synth-depth     gue_lane   synthesis  --       --        --         --     not run           6b3d1c1
+lane-place-depth32   gue_lane   placement  +93.8    0         -9.9       0      not run           09d6dc6
+top-place-1          gue_top    placement  -545.9   -5,392.6  -9.3       0      not run           none
+top-place-2          gue_top    placement  +94.1    0         -14.6      0      not run           09d6dc6
+top-place-3          gue_top    placement  +119.8   0         -14.4      2,334  not run           none
+top-place-4          gue_top    placement  +94.1    0         -14.6      0      not run           see below
+bench-1              gue_top    RTL bench  --       --        --         --     --                6faaa6e
+mutants-1            gue_top    mutants    --       --        --         --     --                070afe1
+mutants-2            gue_top    mutants    --       --        --         --     --                see below
+lane-route-1         gue_lane   routing    +25.2    0         +10.0      0      0 (router)        d06a8ad
+lane-signoff-1       gue_lane   sign-off   +38.1    0         +6.7       0      0                 see below
+top-route-1          gue_top    routing    -265.1   -7,810.8  -46.7      38,745 54,591 (router)   0a1d672
+lane-signoff-2       gue_lane   sign-off   +37.7    0         +7.7       0      0                 see below
+==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
 Run                          Area                               Instances
@@ -33,6 +35,7 @@ lane-synth-depth             4,106 um2 at depth 32 (synthesis)  16,474 cells wit
 lane-place-depth32           4,709 um2, 54% of the core         19,451 placed
 lane-signoff-1               3,569 um2 of cells, 57.8% with     20,147 placed, without fill
                              macros and taps
+lane-signoff-2               3,570 um2 of cells, 57.8%          20,145 placed, without fill
 top-place-2                  42,754 um2 with the four lanes     32,771 placed, of them 4 lanes
 ============================ ================================== =================================
 
@@ -46,11 +49,14 @@ the record *top-place-1*. top-place-4 repeats top-place-2 exactly, and its
 commit is the one that records it.
 
 mutants-2 ran on the bench of the commit that adds its record, and
-lane-signoff-1 on the flow and bench of the commit that adds its record.
+lane-signoff-1 and lane-signoff-2 on the flow and bench of the commit that
+adds their record. top-route-1's slack figures are flat timing of the
+hierarchy in OpenSTA (``make flat-timing``), not the top's own sign-off.
 
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.
 
 Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
 also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
-*lane-route-1* and *lane-signoff-1* in this folder.
+*lane-route-1*, *lane-signoff-1*, *top-route-1* and *lane-signoff-2* in
+this folder.

@@ -4,15 +4,15 @@ gue_lane,bench_spill_recovery_cycles,240
 gue_lane,bench_updates_per_cycle,4
 gue_lane,bench_workload_end_ns,5586.6
 gue_lane,bench_workload_start_ns,3000.6
-gue_lane,cell_area_um2,3569.37
+gue_lane,cell_area_um2,3570.23
 gue_lane,core_area_um2,8695.95
 gue_lane,die_area_um2,8902.69
 gue_lane,excepted_endpoints,0
 gue_lane,exceptions,4
-gue_lane,hold_slack_ns,0.006712
+gue_lane,hold_slack_ns,0.00769
 gue_lane,period_ns,1.176
-gue_lane,power_mw,36.1461
-gue_lane,setup_slack_ns,0.038102
+gue_lane,power_mw,36.1444
+gue_lane,setup_slack_ns,0.037728
 gue_lane,synth_cells,16454
 gue_lane,timed_endpoints,22026
-gue_lane,wire_length_um,181627
+gue_lane,wire_length_um,181670
