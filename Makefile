@@ -38,6 +38,7 @@ export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL_SHORT))
 export ROUTE_ALLOW_CONGESTION := $(ROUTE_ALLOW_CONGESTION_$(LEVEL_SHORT))
 export ROUTE_CONGESTION_ITERATIONS := $(ROUTE_CONGESTION_ITERATIONS_$(LEVEL_SHORT))
 export ROUTE_REPAIR := $(ROUTE_REPAIR_$(LEVEL_SHORT))
+export ROUTED_REPAIR := $(ROUTED_REPAIR_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 
@@ -115,14 +116,14 @@ route: cts
 # change are routed again.
 repair: route
 	@$(STAGE) 6_repair $(LEVEL_DIR)/6_repaired.odb \
-	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/checks.tcl $(COMMON_TCL)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(RCX_RULES)" \
+	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_REPAIR) $(ROUTED_SLEW_MARGIN) $(RCX_RULES)" \
 	  sh -c "EXTRACT_DB=$(LEVEL_DIR)/6_final.odb EXTRACT_SPEF=$(LEVEL_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl"
 
 finish: repair
 	@$(STAGE) 6_finish $(LEVEL_DIR)/6_final.spef \
-	  "$(LEVEL_DIR)/6_repaired.odb $(LEVEL_VIEWS) flow/finish.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/6_repaired.odb $(LEVEL_VIEWS) flow/finish.tcl flow/names.tcl $(COMMON_TCL)" \
 	  "$(KIT_SETTINGS) $(RCX_RULES)" $(OPENROAD) flow/finish.tcl
 
 # The lane's GDS goes into the top's.

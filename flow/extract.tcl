@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/names.tcl
 set_thread_count $::env(THREADS)
 set level $::env(LEVEL)
 
@@ -8,6 +9,7 @@ if {$level eq "gue_top"} {
   read_kit_views {}
 }
 read_db $::env(EXTRACT_DB)
+rename_instance_named_nets
 
 # The technology LEF gives the cuts no resistance; they take the RC script's
 # values. Extraction rewrites the routed wires in memory and drops shapes

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/names.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
 set level $::env(LEVEL)
@@ -11,23 +12,7 @@ if {$level eq "gue_top"} {
 read_db $out/6_repaired.odb
 
 # NAMES
-# The scan enable tree and the top's clock buffers gave a net the name of
-# the instance that drives it, which a Verilog netlist cannot hold. Those
-# nets take a suffix; this is the database that sign-off reads.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    if {[$block findNet $new_name] ne "NULL"} {
-      error "finish: cannot rename net $name, $new_name exists"
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed away from their instances' names"
+rename_instance_named_nets
 write_db $out/final.odb
 
 # NETLIST AND LAYOUT

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/names.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
@@ -14,6 +15,7 @@ if {$level eq "gue_top"} {
   set top_layer [lindex [split $::env(LANE_ROUTING_LAYERS) -] 1]
 }
 read_db $out/6_final.odb
+rename_instance_named_nets
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -25,7 +27,7 @@ set block [ord::get_db_block]
 # EXTRACTED WIRES
 # On long nets with many loads the global route's estimate read half the
 # slew of the extracted wires (176 against 338 ps on one lane net), so slew
-# and hold are judged again here, on the parasitics that extract.tcl wrote
+# and timing are judged again here, on the parasitics that extract.tcl wrote
 # in a session of its own.
 foreach corner {SS FF} {
   read_spef -corner $corner $reports/routed_extracted.spef
@@ -38,14 +40,18 @@ proc slew_violations {} {
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 set slew_misses [slew_violations]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "repair: %d slew and capacitance violations, hold WNS %.1f ps on the extracted wires" $slew_misses $hold]
+puts [format "repair: %d slew and capacitance violations, setup WNS %.1f ps, hold WNS %.1f ps on the extracted wires" \
+  $slew_misses $setup $hold]
 
-# SLEW AND HOLD REPAIR
+# SLEW AND TIMING REPAIR
 # Only what sign-off would fail starts a repair, which then aims at the
 # flow's margins. Routed cells stay where they are: only new and resized
 # cells are legalized, and only their nets are routed again.
-if {$slew_misses > 0 || $hold < 0} {
+# The top only reports: its repair of 123 cells lost a pin's access point
+# (DRT-1231), and routing every wire again on the guides did not converge.
+if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   remove_fillers
   set masters {}
   foreach inst [$block getInsts] {
@@ -53,6 +59,7 @@ if {$slew_misses > 0 || $hold < 0} {
   }
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
   set changed {}
@@ -66,13 +73,40 @@ if {$slew_misses > 0 || $hold < 0} {
       lappend locked $inst
     }
   }
+  set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 2 -right 2
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
-  set rerouted {}
+  # A cell that abuts a new or resized one can lose the access point that
+  # its wires end on, and detailed routing then stops with DRT-1231. New and
+  # resized cells therefore keep two sites clear on each side, and the nets
+  # of their neighbours are routed again too.
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set touched $changed
   foreach inst $changed {
+    set box [$inst getBBox]
+    foreach row [dict keys $rows] {
+      if {abs($row - [$box yMin]) > [$box getDY] + $reach} {
+        continue
+      }
+      foreach other [dict get $rows $row] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+          lappend touched $other
+        }
+      }
+    }
+  }
+  set rerouted {}
+  foreach inst $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
@@ -85,7 +119,22 @@ if {$slew_misses > 0 || $hold < 0} {
   }
   puts "repair: [llength $changed] cells new or resized, [dict size $rerouted] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+  # Kept wires can still leave a pin of a rerouted net without an access
+  # point (DRT-1231). Every signal wire is then routed again on the guides.
+  if {[catch {detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "repair: $message, every signal wire is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  }
 
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose

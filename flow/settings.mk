@@ -91,6 +91,8 @@ ROUTE_REPAIR_top = 1
 export ROUTE_SLEW_MARGIN = 15
 # Percent kept free when slew is repaired again on the extracted wires.
 export ROUTED_SLEW_MARGIN = 5
+ROUTED_REPAIR_lane = 1
+ROUTED_REPAIR_top = 0
 # The lane reached no violations at its eighth iteration, and each of its
 # first three took 10 to 17 minutes on eight threads.
 ROUTE_END_ITERATION_lane = 64

@@ -26,6 +26,7 @@ lane-route-1         gue_lane   routing    +25.2    0         +10.0      0      
 lane-signoff-1       gue_lane   sign-off   +38.1    0         +6.7       0      0                 see below
 top-route-1          gue_top    routing    -265.1   -7,810.8  -46.7      38,745 54,591 (router)   0a1d672
 lane-signoff-2       gue_lane   sign-off   +37.7    0         +7.7       0      0                 see below
+top-route-2          gue_top    routing    -39.9    --        -16.3      0      0 (router)        see below
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -52,11 +53,13 @@ mutants-2 ran on the bench of the commit that adds its record, and
 lane-signoff-1 and lane-signoff-2 on the flow and bench of the commit that
 adds their record. top-route-1's slack figures are flat timing of the
 hierarchy in OpenSTA (``make flat-timing``), not the top's own sign-off.
+top-route-2 ran on the flow of the commit that adds its record; its slack
+figures are the repair stage's, on the flow's own extraction.
 
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.
 
 Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
 also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
-*lane-route-1*, *lane-signoff-1*, *top-route-1* and *lane-signoff-2* in
-this folder.
+*lane-route-1*, *lane-signoff-1*, *top-route-1*, *lane-signoff-2* and *top-route-2*
+in this folder.

@@ -21,72 +21,67 @@ edge, logic and clock tree in the south half.*
 
 ## Targets and results
 
-Nothing is signed off. Figures come from the runs that runs/runs.rst names,
-on the commits it gives for them; lane-signoff-1 ran on the commit that
-adds its record. Sign-off figures rest on extracted parasitics, but the
-SRAM views are typical only (derated by 10%), so every timing figure that
-involves a macro is an estimate in that sense. Figures after placement or
-the clock tree rest on the tools' wire estimates.
+The lane is signed off (`signoff run signoff/gue_lane.toml` gives SIGNOFF
+PASS, run lane-signoff-2 on commit 7e8ae91). The top is not. Figures come
+from the runs that runs/runs.rst names, on the commits it gives for them.
+Sign-off figures rest on extracted parasitics, but the SRAM views are
+typical only (derated by 10%), so every timing figure that involves a
+macro is an estimate in that sense. Figures after placement or the clock
+tree rest on the tools' wire estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +38.1 ps (sign-off, extracted); whole hierarchy -265.1 ps in flat timing on the top's first, dirty route (open) | lane-signoff-1, top-route-1 (`make flat-timing`) |
-| fab_clk 700 MHz, setup slack at SS >= 0 | +395 ps at placement (ideal clocks, estimate) | top-place-2 |
-| Hold slack >= 0 at every corner | lane +6.7 ps at FF; whole hierarchy -46.7 ps at FF in flat timing (open) | lane-signoff-1, top-route-1 (`make flat-timing`) |
-| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; lane port skew 17.9 ps | lane-signoff-1 |
-| Slew, capacitance, fanout within the kit's limits | lane: 17 pins up to 337.7 ps against 320 ps (open) | lane-signoff-1 |
-| Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-1 (bench) |
-| Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs of the lane | lane-signoff-1 |
-| Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 25 of 30, control 13 of 20 (open) | mutants-2, lane-signoff-1 |
-| Coverage, 90% of lines and branches | 100% of lines, 99.1% of branches | lane-signoff-1 |
-| Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% placed, 57.8% routed | `make check-targets`, lane-signoff-1 |
-| Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-place-2 |
-| One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-place-2 |
-| SLVT at most 35% of cells at each level | 0.0% lane (routed), 0.0% top (placed) | `make vt-mix` |
-| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top not run | lane-signoff-1 |
-| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, shifted through in the routed netlist; top 8 chains of 3,388 to 3,394 with the four routed lanes, shifted through in the top's clock-tree netlist (its routed netlist does not exist yet) | `make scan-shift` |
-| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes | lane-signoff-1 |
-| Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-1, lane-synth-depth |
-| Sign-off at partition and top | lane: FAIL on electrical and mutants (both in signoff/pending); top: not run | lane-signoff-1 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps (sign-off); top -39.9 ps on the flow's extraction of its clean route (open) | lane-signoff-2, top-route-2 |
+| fab_clk 700 MHz, setup slack at SS >= 0 | +298.0 ps at global route (estimate) | top-route-2 |
+| Hold slack >= 0 at every corner | lane +7.7 ps at FF (sign-off); top -16.3 ps at FF on the flow's extraction (open) | lane-signoff-2, top-route-2 |
+| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; lane port skew 18.5 ps | lane-signoff-2 |
+| Slew, capacitance, fanout within the kit's limits | lane passes; top 142 slew and capacitance misses on the flow's extraction (open) | lane-signoff-2, top-route-2 |
+| Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-2 (bench) |
+| Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs of the lane | lane-signoff-2 |
+| Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 27 of 30, control 14 of 20 | mutants-2, lane-signoff-2 |
+| Coverage, 90% of lines and branches | 100% of lines, 99.1% of branches | lane-signoff-2 |
+| Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% placed, 57.8% routed | `make check-targets`, lane-signoff-2 |
+| Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-route-2 |
+| One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-route-2 |
+| SLVT at most 35% of cells at each level | 0.0% lane, 0.0% top (both routed) | `make vt-mix` |
+| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top not yet measured on this route (open) | lane-signoff-2, top-route-2 |
+| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, shifted through in the routed netlist; top 8 chains of 3,388 to 3,394 shifted through in its clock-tree netlist with the routed lanes, not yet in its routed netlist | `make scan-shift` |
+| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker; sign-off's DRC and LVS not yet run on it | lane-signoff-2, top-route-2 |
+| Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-2, lane-synth-depth |
+| Sign-off at partition and top | lane: SIGNOFF PASS; top: not signed off | lane-signoff-2, top-route-2 |
 
 
 ## What is closed and what is open
 
-Closed (for this stage):
+Closed:
 
 - The specification with its interface note, plan, integration notes and
   design review table in doc/; both Murphi models pass (`make model`).
-- The full RTL of both levels (CQ_DEPTH 32). RTL freeze is not declared.
+- The full RTL of both levels (CQ_DEPTH 32), frozen at commit 070afe1, the
+  last commit that changed rtl/. A later RTL change needs a reason from a
+  report, a review or a failing test.
 - The self-checking bench: twelve runs, on RTL and on the lane's netlists;
-  the top's mutant draw (29 of 30) and coverage are in CI.
-- The lane from RTL to GDS and its hand-off views (`make views
-  LEVEL=gue_lane`): scan enable tree, clock tree, scan chains cut again
-  by leaf clock net, hold repair, routing with no router markers, fill,
-  GDS. Its sign-off passes timing in both modes at every corner, IR drop,
-  DRC, LVS, equivalence, crossings, power and gate simulation.
-- The lane's scan shift simulation through all eight chains of the routed
-  netlist, the top's through its clock-tree netlist with the routed lanes,
-  the four-state reset check on the routed lane's netlist, and the lane's
-  Vt mix (0% SLVT).
+  the top's mutant draw (29 of 30) and coverage are in CI. Three bench
+  phases drive line patterns generated by tests/cases/replay_patterns
+  (`python3 tests/cases/replay_patterns/search_patterns.py`).
+- The lane, signed off: every check of `signoff run signoff/gue_lane.toml`
+  passes on the routed lane built by `make views LEVEL=gue_lane`.
+- The top routed clean (run top-route-2): no global-route overflow and no
+  router marker, on a band raised from 50 to 70 um so that the band's
+  nets clear the spill RAMs. Its GDS and hand-off views are built by `make
+  views LEVEL=gue_top`.
 
 Open:
 
-- The lane's sign-off fails on electrical (17 slew misses, one input
-  without a buffer) and on its own mutant draw (25 of 30, control 13 of
-  20); both stand in signoff/pending with their figures.
-- The top: routed in a first, dirty pass (global routing left 38,745
-  overflows on M2 to M6 around the spill RAMs in the band, the repair on
-  global-route wires is skipped, and detailed routing stops after its
-  second iteration, which left 54,591 router markers). Its GDS and
-  hand-off views are built from that route. Flat timing of the hierarchy
-  reads -265.1 ps of setup at SS and -46.7 ps of hold at FF (listed in
-  signoff/pending). The top's `signoff run` was started on this route and
-  had not finished when this commit was made; its IR drop, the four-state
-  run and scan shift on the routed top netlist have not been run. The band needs a new
-  macro arrangement before the top can route clean.
-- The top was placed against the lane's views as routed; its stages are
-  rebuilt by make from the committed files.
-- RTL freeze, and the late kit update with its ECO.
+- The top's timing and slew on its clean route: -39.9 ps of setup, -16.3 ps
+  of hold and 142 slew and capacitance misses on the flow's own extraction
+  (signoff/pending). The repair stage on extracted wires works for the
+  lane, but at the top its reroute of 123 changed cells lost a pin's
+  access point (DRT-1231), and routing every wire again did not converge,
+  so the top's repair stage only reports.
+- The top's whole `signoff run`, its IR drop, flat timing of the new
+  route, and scan shift and the four-state run on the routed top netlist.
+- The late kit update with its ECO.
 
 
 ## Using the repository
