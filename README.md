@@ -22,7 +22,8 @@ edge, logic and clock tree in the south half.*
 ## Targets and results
 
 The lane is signed off (`signoff run signoff/gue_lane.toml` gives SIGNOFF
-PASS, run lane-signoff-2 on commit 7e8ae91). The top is not. Figures come
+PASS, run lane-signoff-2 on commit 7e8ae91). The top is not: its figures
+come from run top-signoff-1 on commit 9361e33. Figures come
 from the runs that runs/runs.rst names, on the commits it gives for them.
 Sign-off figures rest on extracted parasitics, but the SRAM views are
 typical only (derated by 10%), so every timing figure that involves a
@@ -31,11 +32,11 @@ tree rest on the tools' wire estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps (sign-off); top -39.9 ps on the flow's extraction of its clean route (open) | lane-signoff-2, top-route-2 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps (sign-off); top -50.2 ps (sign-off, 15 endpoints), -75.6 ps in flat timing (open) | lane-signoff-2, top-signoff-1 |
 | fab_clk 700 MHz, setup slack at SS >= 0 | +298.0 ps at global route (estimate) | top-route-2 |
-| Hold slack >= 0 at every corner | lane +7.7 ps at FF (sign-off); top -16.3 ps at FF on the flow's extraction (open) | lane-signoff-2, top-route-2 |
+| Hold slack >= 0 at every corner | lane +7.7 ps at FF (sign-off); top -16.3 ps at FF (sign-off), -25.8 ps in flat timing (open) | lane-signoff-2, top-signoff-1 |
 | Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; lane port skew 18.5 ps | lane-signoff-2 |
-| Slew, capacitance, fanout within the kit's limits | lane passes; top 142 slew and capacitance misses on the flow's extraction (open) | lane-signoff-2, top-route-2 |
+| Slew, capacitance, fanout within the kit's limits | lane passes; top 142 slew misses and 12 ports without a buffer (open) | lane-signoff-2, top-signoff-1 |
 | Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-2 (bench) |
 | Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs of the lane | lane-signoff-2 |
 | Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 27 of 30, control 14 of 20 | mutants-2, lane-signoff-2 |
@@ -44,11 +45,11 @@ tree rest on the tools' wire estimates.
 | Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-route-2 |
 | One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-route-2 |
 | SLVT at most 35% of cells at each level | 0.0% lane, 0.0% top (both routed) | `make vt-mix` |
-| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top not yet measured on this route (open) | lane-signoff-2, top-route-2 |
+| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top 6.95% VDD, 5.37% VSS (open) | lane-signoff-2, top-signoff-1 |
 | Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, shifted through in the routed netlist; top 8 chains of 3,388 to 3,394 shifted through in its clock-tree netlist with the routed lanes, not yet in its routed netlist | `make scan-shift` |
-| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker; sign-off's DRC and LVS not yet run on it | lane-signoff-2, top-route-2 |
+| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker, LVS passes, DRC not run | lane-signoff-2, top-signoff-1 |
 | Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-2, lane-synth-depth |
-| Sign-off at partition and top | lane: SIGNOFF PASS; top: not signed off | lane-signoff-2, top-route-2 |
+| Sign-off at partition and top | lane: SIGNOFF PASS; top: SIGNOFF FAIL on eight checks (signoff/pending) | lane-signoff-2, top-signoff-1 |
 
 
 ## What is closed and what is open
@@ -73,14 +74,17 @@ Closed:
 
 Open:
 
-- The top's timing and slew on its clean route: -39.9 ps of setup, -16.3 ps
-  of hold and 142 slew and capacitance misses on the flow's own extraction
-  (signoff/pending). The repair stage on extracted wires works for the
-  lane, but at the top its reroute of 123 changed cells lost a pin's
-  access point (DRT-1231), and routing every wire again did not converge,
-  so the top's repair stage only reports.
-- The top's whole `signoff run`, its IR drop, flat timing of the new
-  route, and scan shift and the four-state run on the routed top netlist.
+- The top's sign-off (run top-signoff-1, all in signoff/pending): setup
+  -50.2 ps at SS and hold -16.3 ps at FF, 142 slew misses and 12 ports
+  without a buffer, IR drop 6.95% against its 2.2% share (the band's own
+  cells see 4.7%, so its grid is too weak), port register skew and clock
+  slew on the skid buffers, and unbounded scan paths between the clocks.
+  Flat timing reads -75.6 ps of setup and -25.8 ps of hold. Its bench,
+  mutants, gate simulation and DRC were not run on this route. The repair
+  stage on extracted wires works for the lane, but at the top its reroute
+  lost a pin's access point (DRT-1231) and routing every wire again did
+  not converge, so the top's repair stage only reports.
+- Scan shift and the four-state run on the routed top netlist.
 - The late kit update with its ECO.
 
 
