@@ -19,6 +19,11 @@ and the top, estimate).
 *Routed lane (run lane-signoff-1): the five register files along the north
 edge, logic and clock tree in the south half.*
 
+![Routed top, run top-route-2](doc/images/gue_top_routed.png)
+
+*Routed top (run top-route-2): the four lanes over the 70 um band, with the
+retire banks and spill RAMs at the top of the band.*
+
 ## Targets and results
 
 The lane is signed off (`signoff run signoff/gue_lane.toml` gives SIGNOFF
