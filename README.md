@@ -51,7 +51,7 @@ tree rest on the tools' wire estimates.
 | One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-route-2 |
 | SLVT at most 35% of cells at each level | 0.0% lane, 0.0% top (both routed) | `make vt-mix` |
 | Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top 6.95% VDD, 5.37% VSS (open) | lane-signoff-2, top-signoff-1 |
-| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, shifted through in the routed netlist; top 8 chains of 3,388 to 3,394 shifted through in its clock-tree netlist with the routed lanes, not yet in its routed netlist | `make scan-shift` |
+| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, top 8 chains of 3,388 to 3,394 with the four lanes, both shifted through in their routed netlists from a random start | `make scan-shift` (top-route-2) |
 | DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker, LVS passes, DRC not run | lane-signoff-2, top-signoff-1 |
 | Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-2, lane-synth-depth |
 | Sign-off at partition and top | lane: SIGNOFF PASS; top: SIGNOFF FAIL on eight checks (signoff/pending) | lane-signoff-2, top-signoff-1 |
@@ -89,7 +89,9 @@ Open:
   stage on extracted wires works for the lane, but at the top its reroute
   lost a pin's access point (DRT-1231) and routing every wire again did
   not converge, so the top's repair stage only reports.
-- Scan shift and the four-state run on the routed top netlist.
+- The four-state reset run on the routed netlists finds scan_out unknown
+  after reset (the chains end on lane 3 flip-flops without a reset); it
+  stands in signoff/pending.
 - The late kit update with its ECO.
 
 
