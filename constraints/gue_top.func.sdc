@@ -115,15 +115,21 @@ set_max_delay 1176 -ignore_clock_latency -from [get_cells req_storage*] -to [get
 set_false_path -hold -from [get_cells req_storage*] -to [get_clocks core_clk]
 
 # SCAN PATHS BETWEEN THE CLOCKS
-# The flow stitches the fabric-domain flip-flops into the top chains behind a
-# lockup latch, so scan data crosses between core_clk and fab_clk into scan
-# inputs (SI). In functional mode scan_en is 0 and no SI pin is sampled, so
-# those crossings are not timed here. The shift mode times them at 10 ns.
-# Before scan insertion there are no SI pins and nothing to exclude.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs] > 0} {
-  # scan data from the fabric segment into core-domain scan inputs
-  set_false_path -from [get_clocks fab_clk] -to [get_clocks core_clk] -through $scan_inputs
-  # scan data from the core domain and scan_in into fabric-domain scan inputs
-  set_false_path -from [get_clocks core_clk] -to [get_clocks fab_clk] -through $scan_inputs
+# The flow stitches the fabric-domain flip-flops into the head of each top
+# chain, behind a scan_in port on core_clk, and closes that segment with a
+# lockup latch on fab_clk whose output feeds a core-domain SI pin. In
+# functional mode scan_en is 0 and no SI pin is sampled, so these crossings
+# only need a bound, as the other crossings have. The shift mode times them
+# at 10 ns. Before scan insertion neither the SI pins nor the latches exist.
+set scan_inputs [get_pins -quiet */SI]
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $scan_inputs] > 0 && [llength $lockup_latches] > 0} {
+  # scan_in into the first fabric-domain flip-flop of each chain
+  set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks fab_clk]
+  # scan_in into the fabric segment: no hold relation to fab_clk
+  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks fab_clk]
+  # lockup latch into the first core-domain flip-flop of each chain
+  set_max_delay 1176 -ignore_clock_latency -from $lockup_latches -to $scan_inputs
+  # lockup latch output: no hold relation to core_clk
+  set_false_path -hold -from $lockup_latches -to $scan_inputs
 }

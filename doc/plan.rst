@@ -693,21 +693,38 @@ Free after the reservation (2/3)        1,200
 Share used by the buses                 16%
 ======================================= =================================
 
-The stripes cut the free tracks into groups of 40, and the M7 power straps
-take a further pair every fourth period. Global routing of the placed top
-(``top-place-1``) reported no overflow once the soft blockages were in the
-lane channels.
+The stripes cut the free tracks into groups of 40. The first routed top
+(``top-route-2``) used M7 for only 8 mm of wire and 6 tracks over the
+lanes, since the buses found room on M5 and M6 in the channels. The power
+grid therefore now fills the free two thirds of every period with a VDD and
+VSS strap, and top signals route on M1 to M6 (see below).
 
 Power grid and IR drop
 ----------------------
 
 Each level has M1 rails with M2 follow pins, and M5 and M6 straps on a
 5.4 um pitch. The macros' M4 power pins are joined by the M5 straps that
-cross them. The top adds an M8 and M9 mesh of 1.6 um straps on a 20 um
-pitch over the whole die. M7 straps (0.544 um, a VDD and VSS pair every
-fourth reservation period, 0.49 um clear of the stripes) carry the supply
-down to the band's M6 straps and to the lanes' M6 pins. The M6 to M7 vias
-use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
+cross them. The top adds:
+
+- an M8 and M9 mesh of 2.0 um straps, one of each rail every 8 um, over the
+  whole die, so that two or three straps of each rail lie under every bump;
+- M7 straps of 0.544 um, a VDD and VSS pair in every reservation period,
+  0.49 um clear of the reserved stripes, which carry the supply down to the
+  band's M6 straps and to the lanes' M6 pins;
+- M5 and M6 straps on a 2.7 um pitch over the four retire bitmap banks,
+  which draw about 6 mW each through their M4 pins. The spill RAMs keep the
+  core pitch, since M6 over them carries most of the band's horizontal nets.
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um.
+
+The first grid had 1.6 um M8 and M9 straps on a 20 um pitch, M7 pairs every
+fourth period and no extra straps over the banks. It gave 6.95% on VDD and
+5.37% on VSS (``top-signoff-1``). Trial analyses of that routed top with
+single layers made ideal showed where the drop sat: M9 2.1%, M8 1.0% and
+M7 1.2% of it, and 2.6% in the lanes' M6 pins and the banks' M4 pins
+alone, which only more vias into those pins could lower. The grid above
+came out of those trials.
 
 Power enters on M9 from flip-chip bumps. There is one 40 um bump grid for
 each rail, with the VDD and VSS grids offset by 20 um, and each 16 um pad
@@ -719,10 +736,10 @@ rail (estimate).
 power grid: the VDD grid starts on the VDD strap nearest to 20 um from the
 die's corner, and each pad gets three points along every strap of its rail
 that crosses it. It fails if a pad has no strap of its rail below it. On
-the current grid that gives 36 VDD pads and 25 VSS pads. The sign-off uses
-the kit's layer resistances for M8 and M9 whatever the flow sets, so the
-flow sets none. The lane's drop is 0.799% from its M6 pins
-(``lane-signoff-1``); the top has not had an IR run yet.
+the current grid that gives 36 VDD pads with 270 points and 25 VSS pads
+with 150 points. The sign-off uses the kit's layer resistances for M8 and
+M9 whatever the flow sets, so the flow sets none. The lane's drop is
+0.799% from its M6 pins (``lane-signoff-2``).
 
 The 3% static limit applies from the bump to the cell, and a lane cell sees
 the top's drop to its lane's M6 pins plus the drop inside the lane, so the
@@ -742,6 +759,11 @@ about 1.05 W/mm2 over the 241 x 236 um outline. A single 40 um grid shared
 by VDD and VSS would give each rail one bump per 56.6 um and put the top's
 drop near 2.4% (estimate), over its share. Each rail therefore has a grid
 of its own.
+
+The sign-off's power on the first clean route was 184 mW, three times this
+estimate: 36.1 mW for each lane (``lane-signoff-2``) and 39.5 mW in the top
+(``top-signoff-1``), about 3.2 W/mm2. The retire bitmap banks alone take
+6.2 mW each in the sign-off's estimate.
 
 Threshold voltages
 ------------------

@@ -44,35 +44,59 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -repair_clock_nets
 
-# Lane tree: a root buffer amid the four lane clock pins and one buffer
-# beside each pin.
+# Lane tree: a buffer beside each lane clock pin, one amid each row's two
+# leaves, and a root between the rows. A root that drove the four leaves
+# alone saw 390 ps of slew at their inputs.
 if {[llength $lane_clock_pins] > 0} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
   set port_net [[$block findBTerm core_clk] getNet]
   set root_net [odb::dbNet_create $block lane_clk_root]
   $root_net setSigType CLOCK
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] lane_clk_root]
+  set root [odb::dbInst_create $block $master lane_clk_root]
   [$root findITerm A] connect $port_net
   [$root findITerm Y] connect $root_net
-  set x_sum 0
-  set y_sum 0
+  set leaves {}
   foreach iterm $lane_clock_pins {
     set lane [$iterm getInst]
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {[[$lane getBBox] yMin] - 2000}]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] [$lane getName]_clk]
-    set leaf_net [odb::dbNet_create $block [$lane getName]_clk]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $root_net
-    [$leaf findITerm Y] connect $leaf_net
-    $iterm connect $leaf_net
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    incr x_sum $x
-    incr y_sum $y
+    dict lappend leaves $y [list $iterm $x]
   }
-  $root setLocation [expr {$x_sum / 4}] [expr {$y_sum / 4}]
+  set x_sum 0
+  foreach {y row} $leaves {
+    foreach leaf $row {
+      incr x_sum [lindex $leaf 1]
+    }
+  }
+  set centre_x [expr {$x_sum / [llength $lane_clock_pins]}]
+  set y_sum 0
+  set index 0
+  foreach {y row} $leaves {
+    set row_net [odb::dbNet_create $block lane_clk_row_$index]
+    $row_net setSigType CLOCK
+    set row_buffer [odb::dbInst_create $block $master lane_clk_row_$index]
+    [$row_buffer findITerm A] connect $root_net
+    [$row_buffer findITerm Y] connect $row_net
+    $row_buffer setLocation $centre_x $y
+    $row_buffer setPlacementStatus PLACED
+    foreach leaf $row {
+      lassign $leaf iterm x
+      set lane [$iterm getInst]
+      set buffer [odb::dbInst_create $block $master [$lane getName]_clk]
+      set leaf_net [odb::dbNet_create $block [$lane getName]_clk]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $row_net
+      [$buffer findITerm Y] connect $leaf_net
+      $iterm connect $leaf_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr y_sum $y
+    incr index
+  }
+  $root setLocation $centre_x [expr {$y_sum / $index}]
   $root setPlacementStatus PLACED
 }
 

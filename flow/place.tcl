@@ -65,6 +65,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# At the top the reset-gated ready and valid outputs leave from logic, and
+# each chain starts on an SI pin, so those ports get a buffer as well.
+if {$level eq "gue_top"} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    if {[$bterm getIoType] eq "INPUT" && [string match scan_in* [$bterm getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer_$name \
+        -net_name port_$name
+      continue
+    }
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ![$master isBlock] && ![string match {*DFF*} [$master getName]] \
+          && ![string match {SDF*} [$master getName]] && ![string match {BUF*} [$master getName]]} {
+        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer_$name \
+          -net_name port_$name
+        break
+      }
+    }
+  }
+
+  # One tie cell held the fabric flag's D and the spill RAMs' unused inputs
+  # across the band (1.4 ns of slew), and one the reset cells' set and reset
+  # pins. Each load gets its own.
+  repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

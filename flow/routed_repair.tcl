@@ -49,8 +49,6 @@ puts [format "repair: %d slew and capacitance violations, setup WNS %.1f ps, hol
 # Only what sign-off would fail starts a repair, which then aims at the
 # flow's margins. Routed cells stay where they are: only new and resized
 # cells are legalized, and only their nets are routed again.
-# The top only reports: its repair of 123 cells lost a pin's access point
-# (DRT-1231), and routing every wire again on the guides did not converge.
 if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   remove_fillers
   set masters {}
@@ -121,19 +119,33 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   global_route -end_incremental
 
   # Kept wires can still leave a pin of a rerouted net without an access
-  # point (DRT-1231). Every signal wire is then routed again on the guides.
-  if {[catch {detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
-      -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
+  # point (DRT-1231), which the router names only in its log. The nets of
+  # that pin's cell are then routed again too, and the router starts over.
+  set attempt 0
+  while {[catch {tee -file $reports/repair_route.log [list detailed_route -output_drc $reports/repair_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]} message]} {
+    set log [open $reports/repair_route.log]
+    set text [read $log]
+    close $log
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $text -> inst_name] || [incr attempt] > 5} {
       error $message
     }
-    puts "repair: $message, every signal wire is routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "repair: DRT-1231 names $inst_name, which the database does not hold"
+    }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr nets
       }
     }
-    detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    puts "repair: DRT-1231 at $inst_name, its $nets routed nets are routed again"
   }
 
   filler_placement $::env(FILL_CELLS)

@@ -47,6 +47,11 @@ proc scan_port_net {port} {
     set net [odb::dbNet_create $block $port]
     $bterm connect $net
   }
+  # behind the port's own buffer, once placement has put one there
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match port_buffer_* [[[lindex $iterms 0] getInst] getName]]} {
+    set net [[[[lindex $iterms 0] getInst] findITerm Y] getNet]
+  }
   return $net
 }
 

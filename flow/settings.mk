@@ -74,8 +74,13 @@ SCAN_ENABLE_LEAF_LOADS_top = 32
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER_UM = 40
+# The top's band registers are spread thinner than the lane's, and leaves of
+# 20 sinks over 40 um ran 145 ps of clock slew at TT and put port registers
+# 141 ps after the mean.
+CTS_CLUSTER_SIZE_lane = 20
+CTS_CLUSTER_SIZE_top = 12
+CTS_CLUSTER_DIAMETER_UM_lane = 40
+CTS_CLUSTER_DIAMETER_UM_top = 25
 export SETUP_MARGIN_PS = 40
 export HOLD_MARGIN_PS = 10
 
@@ -87,11 +92,17 @@ ROUTE_CONGESTION_ITERATIONS_lane = 50
 ROUTE_CONGESTION_ITERATIONS_top = 50
 ROUTE_REPAIR_lane = 1
 ROUTE_REPAIR_top = 1
-# Percent of the Liberty slew limit kept free on global-route wires.
-export ROUTE_SLEW_MARGIN = 15
+# Percent of the Liberty slew limit kept free on global-route wires. At the
+# top, 15 left 142 pins over the limit once extracted.
+ROUTE_SLEW_MARGIN_lane = 15
+ROUTE_SLEW_MARGIN_top = 30
 # Percent kept free when slew is repaired again on the extracted wires.
 export ROUTED_SLEW_MARGIN = 5
 ROUTED_REPAIR_lane = 1
+# At the top the repair of 131 cells rerouted 4,246 nets, passed one lost
+# access point (DRT-1231) by routing that cell's nets again, and then stayed
+# at 1,252 router markers from the fourth to the 64th iteration. The top
+# therefore keeps its clean route, and this stage only reports there.
 ROUTED_REPAIR_top = 0
 # The lane reached no violations at its eighth iteration, and each of its
 # first three took 10 to 17 minutes on eight threads.

@@ -28,6 +28,7 @@ top-route-1          gue_top    routing    -265.1   -7,810.8  -46.7      38,745 
 lane-signoff-2       gue_lane   sign-off   +37.7    0         +7.7       0      0                 see below
 top-route-2          gue_top    routing    -39.9    --        -16.3      0      0 (router)        see below
 top-signoff-1        gue_top    sign-off   -50.2    -199.9    -16.3      0      0 (router)        9361e33
+top-signoff-2        gue_top    sign-off   -50.2    -199.9    -16.3      0      7 (V7.AUX.1)      fcfe7d6
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -62,5 +63,5 @@ without the scan exception that it led to, so it has no commit of its own.
 
 Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
 also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
-*lane-route-1*, *lane-signoff-1*, *top-route-1*, *lane-signoff-2*, *top-route-2* and
-*top-signoff-1* in this folder.
+*lane-route-1*, *lane-signoff-1*, *top-route-1*, *lane-signoff-2*,
+*top-route-2*, *top-signoff-1* and *top-signoff-2* in this folder.
