@@ -724,7 +724,8 @@ fourth period and no extra straps over the banks. It gave 6.95% on VDD and
 single layers made ideal showed where the drop sat: M9 2.1%, M8 1.0% and
 M7 1.2% of it, and 2.6% in the lanes' M6 pins and the banks' M4 pins
 alone, which only more vias into those pins could lower. The grid above
-came out of those trials.
+came out of those trials, and on it the top reads 1.55% on VDD and 1.69%
+on VSS (``top-signoff-3``), within its share.
 
 Power enters on M9 from flip-chip bumps. There is one 40 um bump grid for
 each rail, with the VDD and VSS grids offset by 20 um, and each 16 um pad

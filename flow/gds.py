@@ -25,6 +25,23 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# VIA NAMES
+# A hardened block's GDS holds via cells named as the DEF reader names them,
+# and a via of the same name in this level's DEF can be drawn differently
+# (VIA56_3_2_66_58 has a taller M6 enclosure at the top than in the lane).
+# Reading the block would merge the two into the block's cell, so this
+# level's own via takes the level's name as a prefix where a library has
+# that name too.
+library_names = set()
+for library in gds.split():
+    names = pya.Layout()
+    names.read(library)
+    library_names.update(cell.name for cell in names.each_cell())
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA_") and cell.name in library_names:
+        cell.name = f"{top}_{cell.name}"
+
 for library in gds.split():
     layout.read(library)
 

@@ -29,6 +29,9 @@ lane-signoff-2       gue_lane   sign-off   +37.7    0         +7.7       0      
 top-route-2          gue_top    routing    -39.9    --        -16.3      0      0 (router)        see below
 top-signoff-1        gue_top    sign-off   -50.2    -199.9    -16.3      0      0 (router)        9361e33
 top-signoff-2        gue_top    sign-off   -50.2    -199.9    -16.3      0      7 (V7.AUX.1)      fcfe7d6
+top-route-3          gue_top    routing    -76.5    --        -20.0      0      0 (router)        75e526b
+top-signoff-3        gue_top    sign-off   -27.4    -27.4     -20.0      0      gds/cells only    75e526b
+top-signoff-4        gue_top    LVS, DRC   --       --        --         --     0 judged          see below
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -40,6 +43,8 @@ lane-signoff-1               3,569 um2 of cells, 57.8% with     20,147 placed, w
                              macros and taps
 lane-signoff-2               3,570 um2 of cells, 57.8%          20,145 placed, without fill
 top-place-2                  42,754 um2 with the four lanes     32,771 placed, of them 4 lanes
+top-signoff-3                5,342 um2 of the top's own cells   34,761 cells without taps and
+                                                                fill, and the 4 lanes
 ============================ ================================== =================================
 
 The whole engine therefore has about 4 x 19,451 + 32,767 = 110,571 placed
@@ -56,7 +61,9 @@ lane-signoff-1 and lane-signoff-2 on the flow and bench of the commit that
 adds their record. top-route-1's slack figures are flat timing of the
 hierarchy in OpenSTA (``make flat-timing``), not the top's own sign-off.
 top-route-2 ran on the flow of the commit that adds its record; its slack
-figures are the repair stage's, on the flow's own extraction.
+figures and those of top-route-3 are the repair stage's, on the flow's own
+extraction. top-signoff-4 ran on the GDS writer of the commit that adds its
+record.
 
 top-place-1 ran on the flow's files before they were first committed,
 without the scan exception that it led to, so it has no commit of its own.
@@ -64,4 +71,5 @@ without the scan exception that it led to, so it has no commit of its own.
 Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
 also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *lane-route-1*, *lane-signoff-1*, *top-route-1*, *lane-signoff-2*,
-*top-route-2*, *top-signoff-1* and *top-signoff-2* in this folder.
+*top-route-2*, *top-signoff-1*, *top-signoff-2*, *top-route-3*,
+*top-signoff-3* and *top-signoff-4* in this folder.

@@ -19,16 +19,18 @@ and the top, estimate).
 *Routed lane (run lane-signoff-1): the five register files along the north
 edge, logic and clock tree in the south half.*
 
-![Routed top, run top-route-2](doc/images/gue_top_routed.png)
+![Routed top, run top-route-3](doc/images/gue_top_routed.png)
 
-*Routed top (run top-route-2): the four lanes over the 70 um band, with the
-retire banks and spill RAMs at the top of the band.*
+*Routed top (run top-route-3): the four lanes over the 70 um band, with the
+retire banks and spill RAMs at the top of the band, under the M7 power
+straps of every reservation period.*
 
 ## Targets and results
 
 The lane is signed off (`signoff run signoff/gue_lane.toml` gives SIGNOFF
 PASS, run lane-signoff-2 on commit 7e8ae91). The top is not: its figures
-come from run top-signoff-1 on commit 9361e33. Figures come
+come from run top-signoff-3 on commit 75e526b, and its LVS and DRC from run
+top-signoff-4 on the GDS of the commit that records it. Figures come
 from the runs that runs/runs.rst names, on the commits it gives for them.
 Sign-off figures rest on extracted parasitics, but the SRAM views are
 typical only (derated by 10%), so every timing figure that involves a
@@ -37,24 +39,24 @@ tree rest on the tools' wire estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps (sign-off); top -50.2 ps (sign-off, 15 endpoints), -75.6 ps in flat timing (open) | lane-signoff-2, top-signoff-1 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps (sign-off); top -27.4 ps (sign-off, one clock-gate enable), -27.4 ps in flat timing (open) | lane-signoff-2, top-signoff-3 |
 | fab_clk 700 MHz, setup slack at SS >= 0 | +298.0 ps at global route (estimate) | top-route-2 |
-| Hold slack >= 0 at every corner | lane +7.7 ps at FF (sign-off); top -16.3 ps at FF (sign-off), -25.8 ps in flat timing (open) | lane-signoff-2, top-signoff-1 |
-| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; lane port skew 18.5 ps | lane-signoff-2 |
-| Slew, capacitance, fanout within the kit's limits | lane passes; top 142 slew misses and 12 ports without a buffer (open) | lane-signoff-2, top-signoff-1 |
+| Hold slack >= 0 at every corner | lane +7.7 ps at FF (sign-off); top -20.0 ps at FF (sign-off, one scan path), -20.0 ps in flat timing (open) | lane-signoff-2, top-signoff-3 |
+| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; port register skew lane 18.5 ps, top 104.0 ps against 58.8 ps (open) | lane-signoff-2, top-signoff-3 |
+| Slew, capacitance, fanout within the kit's limits | lane passes; top 57 slew misses at SS, worst 0.495 ns (open), every port buffered | lane-signoff-2, top-signoff-3 |
 | Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-2 (bench) |
-| Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs of the lane | lane-signoff-2 |
-| Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 27 of 30, control 14 of 20 | mutants-2, lane-signoff-2 |
+| Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs at each level | lane-signoff-2, top-signoff-3 |
+| Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 27 of 30, control 14 of 20 | top-signoff-3, lane-signoff-2 |
 | Coverage, 90% of lines and branches | 100% of lines, 99.1% of branches | lane-signoff-2 |
 | Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% placed, 57.8% routed | `make check-targets`, lane-signoff-2 |
-| Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-route-2 |
-| One third of M7 reserved for the tile network | 63 stripes, 33.4% of the width | top-route-2 |
+| Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-route-3 |
+| One third of M7 reserved for the tile network | 63 stripes, 32% to 35% of the width across the outline | top-route-3 |
 | SLVT at most 35% of cells at each level | 0.0% lane, 0.0% top (both routed) | `make vt-mix` |
-| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top 6.95% VDD, 5.37% VSS (open) | lane-signoff-2, top-signoff-1 |
-| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, top 8 chains of 3,388 to 3,394 with the four lanes, both shifted through in their routed netlists from a random start | `make scan-shift` (top-route-2) |
-| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker, LVS passes, DRC not run | lane-signoff-2, top-signoff-1 |
+| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top 1.55% VDD (10.9 mV), 1.69% VSS (11.9 mV) | lane-signoff-2, top-signoff-3 |
+| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, top 8 chains of 3,388 to 3,394 with the four lanes, both shifted through in their routed netlists from zeros, ones and a random start | `make scan-shift` (top-route-3) |
+| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker, LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-signoff-2, top-signoff-4 |
 | Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-2, lane-synth-depth |
-| Sign-off at partition and top | lane: SIGNOFF PASS; top: SIGNOFF FAIL on eight checks (signoff/pending) | lane-signoff-2, top-signoff-1 |
+| Sign-off at partition and top | lane: SIGNOFF PASS; top: not signed off, slack, clocks and electrical open (signoff/pending) | lane-signoff-2, top-signoff-3, top-signoff-4 |
 
 
 ## What is closed and what is open
@@ -72,23 +74,35 @@ Closed:
   (`python3 tests/cases/replay_patterns/search_patterns.py`).
 - The lane, signed off: every check of `signoff run signoff/gue_lane.toml`
   passes on the routed lane built by `make views LEVEL=gue_lane`.
-- The top routed clean (run top-route-2): no global-route overflow and no
-  router marker, on a band raised from 50 to 70 um so that the band's
-  nets clear the spill RAMs. Its GDS and hand-off views are built by `make
-  views LEVEL=gue_top`.
+- The top routed clean (runs top-route-2 and top-route-3): no global-route
+  overflow and no router marker, on a band raised from 50 to 70 um so that
+  the band's nets clear the spill RAMs. Its GDS and hand-off views are
+  built by `make views LEVEL=gue_top`.
+- Every sign-off check has run on the top (top-signoff-2 on the first
+  route, top-signoff-3 and top-signoff-4 on the second). Bench, gate
+  simulation, mutants, coverage, equivalence, crossings, power, routing
+  and LVS pass there, and so does the IR drop since the second power grid
+  (1.55% on VDD and 1.69% on VSS against the top's 2.2% share).
+- The project's own checks ran on the routed top: scan shift through every
+  chain, Vt mix, flat timing and the four-state reset run; their misses are
+  listed below.
 
 Open:
 
-- The top's sign-off (run top-signoff-1, all in signoff/pending): setup
-  -50.2 ps at SS and hold -16.3 ps at FF, 142 slew misses and 12 ports
-  without a buffer, IR drop 6.95% against its 2.2% share (the band's own
-  cells see 4.7%, so its grid is too weak), port register skew and clock
-  slew on the skid buffers, and unbounded scan paths between the clocks.
-  Flat timing reads -75.6 ps of setup and -25.8 ps of hold. Its bench,
-  mutants, gate simulation and DRC were not run on this route. The repair
-  stage on extracted wires works for the lane, but at the top its reroute
-  lost a pin's access point (DRT-1231) and routing every wire again did
-  not converge, so the top's repair stage only reports.
+- The top's sign-off (run top-signoff-3, all in signoff/pending): setup
+  -27.4 ps at SS on the ingress clock gate's enable, whose clock arrives
+  about 200 ps before the registers; hold -20.0 ps at FF on one scan path
+  in the skid buffers; 57 slew misses (worst 0.495 ns); port register skew
+  104.0 ps against 58.8 ps and clock slew 109.9 ps against 60 ps on 14
+  skid-buffer pins. Flat timing reads the same setup and hold misses.
+- Repair on extracted wires works for the lane. At the top it has failed
+  twice in detailed routing: the first reroute lost a pin's access point
+  (DRT-1231), and the second, which routes such a cell's nets again,
+  stayed at 1,252 markers (top-route-3). The top therefore keeps its clean
+  route, and its repair stage only reports.
+- The floorplan check reads the chains of the routed top as broken where
+  repair put buffers into them; the scan shift simulation passes through
+  every chain. It stands in signoff/pending.
 - The four-state reset run on the routed netlists finds scan_out unknown
   after reset (the chains end on lane 3 flip-flops without a reset); it
   stands in signoff/pending.
