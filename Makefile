@@ -40,6 +40,14 @@ export ROUTE_CONGESTION_ITERATIONS := $(ROUTE_CONGESTION_ITERATIONS_$(LEVEL_SHOR
 export ROUTE_REPAIR := $(ROUTE_REPAIR_$(LEVEL_SHORT))
 export ROUTED_REPAIR := $(ROUTED_REPAIR_$(LEVEL_SHORT))
 export ROUTE_SLEW_MARGIN := $(ROUTE_SLEW_MARGIN_$(LEVEL_SHORT))
+export HOLD_MARGIN_PS := $(HOLD_MARGIN_PS_$(LEVEL_SHORT))
+export RC_SCRIPT := $(RC_SCRIPT_$(LEVEL_SHORT))
+# Clock gates are cloned at the top only, and the lane's settings stay as
+# they were signed off.
+export CTS_GATE_SINKS := $(CTS_GATE_SINKS_$(LEVEL_SHORT))
+TOP_CTS_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(CTS_GATE_SINKS) $(PORT_SKEW_TARGET_PS))
+# The top's fitted layer RC is an input of its stages; the kit's file is not.
+RC_INPUT := $(if $(filter gue_top,$(LEVEL)),flow/layer_rc.tcl)
 export CTS_CLUSTER_SIZE := $(CTS_CLUSTER_SIZE_$(LEVEL_SHORT))
 export CTS_CLUSTER_DIAMETER_UM := $(CTS_CLUSTER_DIAMETER_UM_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM
@@ -72,13 +80,13 @@ kit: $(KIT_FILES)
 # file redoes nothing.
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(MACRO_NAMES) $(THREADS)
 SYNTH_SETTINGS = $(KIT_SETTINGS) | $(DONT_USE) | $(SYNTH_ABC_PERIOD_PS) | $(CQ_DEPTH) | $(BLACK_BOXES) | $(RTL_DIRS)
-FLOORPLAN_SETTINGS_lane = $(KIT_SETTINGS) | $(LANE_UTILIZATION) $(LANE_ASPECT) $(LANE_CHANNEL_MIN_UM) \
+FLOORPLAN_SETTINGS_lane = $(KIT_SETTINGS) | $(LANE_DIE_WIDTH_UM) $(LANE_DIE_HEIGHT_UM) $(LANE_CHANNEL_MIN_UM) \
   $(LANE_TAG_PATTERN) $(LANE_PIN_GROUPS)
 FLOORPLAN_SETTINGS_top = $(KIT_SETTINGS) | $(TOP_LANE_CHANNEL_UM) $(TOP_BAND_UM) $(TOP_BAND_CLEARANCE_UM) \
   $(TOP_SPILL_CHANNEL_UM) $(TOP_M7_RESERVED_PERIOD_UM) $(TOP_M7_RESERVED_WIDTH_UM)
 FLOORPLAN_SETTINGS = $(FLOORPLAN_SETTINGS_$(LEVEL_SHORT))
 PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF_LOADS) $(PORT_BUFFER) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
-CTS_SETTINGS = $(PLACE_SETTINGS) | $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+CTS_SETTINGS = $(PLACE_SETTINGS) | $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)$(TOP_CTS_SETTINGS)
 ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS) | $(ROUTE_ALLOW_CONGESTION) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_SLEW_MARGIN)
 COMMON_TCL = flow/kit.tcl
 
@@ -99,28 +107,28 @@ pdn: floorplan
 
 place: pdn
 	@$(STAGE) 4_place $(LEVEL_DIR)/4_place.odb \
-	  "$(LEVEL_DIR)/3_pdn.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/place.tcl flow/scan.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/3_pdn.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/place.tcl flow/scan.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL) $(RC_INPUT)" \
 	  "$(PLACE_SETTINGS)" $(OPENROAD) flow/place.tcl
 
 cts: place
 	@$(STAGE) 5_cts $(LEVEL_DIR)/5_cts.odb \
-	  "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts.tcl flow/checks.tcl flow/scan.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts.tcl flow/checks.tcl flow/scan.tcl $(COMMON_TCL) $(RC_INPUT)" \
 	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts.tcl
 	@$(STAGE) 5_cts_repair $(LEVEL_DIR)/5_cts_repair.odb \
-	  "$(LEVEL_DIR)/5_cts.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts_repair.tcl $(if $(filter gue_top,$(LEVEL)),flow/cts_top.tcl) flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/5_cts.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts_repair.tcl $(if $(filter gue_top,$(LEVEL)),flow/cts_top.tcl) flow/checks.tcl flow/report.tcl $(COMMON_TCL) $(RC_INPUT)" \
 	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts_repair.tcl
 
 route: cts
 	@$(STAGE) 6_route $(LEVEL_DIR)/6_final.odb \
-	  "$(LEVEL_DIR)/5_cts_repair.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/route.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL)" \
+	  "$(LEVEL_DIR)/5_cts_repair.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/route.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL) $(RC_INPUT)" \
 	  "$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl
 
 # Slew and hold once more on the extracted wires, and only the nets that
 # change are routed again.
 repair: route
 	@$(STAGE) 6_repair $(LEVEL_DIR)/6_repaired.odb \
-	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_REPAIR) $(ROUTED_SLEW_MARGIN) $(RCX_RULES)" \
+	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL) $(RC_INPUT)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_REPAIR) $(ROUTED_SLEW_MARGIN) $(ROUTED_REPAIR_ITERATIONS) $(RCX_RULES)" \
 	  sh -c "EXTRACT_DB=$(LEVEL_DIR)/6_final.odb EXTRACT_SPEF=$(LEVEL_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl"
 
@@ -164,7 +172,7 @@ LANE_VIEW_STAGE ?= 6_final
 VIEW_TARGET_6_final = finish
 VIEW_TARGET_4_place = place
 VIEW_INPUTS = $(LEVEL_DIR)/$(if $(filter 6_final,$(VIEW_STAGE)),final,$(VIEW_STAGE)).odb $(if $(filter 6_final,$(VIEW_STAGE)),$(LEVEL_DIR)/6_final.spef) \
-  $(LEVEL_VIEWS) flow/abstract.tcl $(COMMON_TCL)
+  $(LEVEL_VIEWS) flow/abstract.tcl $(COMMON_TCL) $(RC_INPUT)
 VIEW_SETTINGS = $(KIT_SETTINGS) $(VIEW_STAGE)
 
 abstract:
@@ -209,6 +217,7 @@ ci-flow:
 
 # OWN CHECKS
 include tests/checks.mk
+include eco/eco.mk
 
 CHECK_STAGE ?= 4_place
 CHECK_TARGET_4_place = place

@@ -37,6 +37,123 @@ if {$level eq "gue_top"} {
   }
 }
 
+# CLOCK GATE CLONES
+# A gate drives its registers through a tree of its own and sits at that
+# tree's root, so its clock comes as much earlier than its registers' as
+# the tree is deep, and its enable loses that time. A gate with more than
+# CTS_GATE_SINKS registers is therefore cloned, one clone for each group of
+# nearby registers, so that every gated tree stays a leaf or two deep.
+proc clone_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set clones 0
+  set gates 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm getInst] ne $gate} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set count [expr {int(ceil([llength $sinks] / double($limit)))}]
+    if {$count < 2} {
+      continue
+    }
+    incr gates
+
+    # Groups by location: start from slices in x, then a few rounds of
+    # nearest-centre assignment.
+    set points {}
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set points [lsort -integer -index 1 $points]
+    set size [expr {int(ceil([llength $points] / double($count)))}]
+    set centres {}
+    for {set group 0} {$group < $count} {incr group} {
+      set slice [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      lappend centres [centre_of $slice]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+      set groups [lrepeat $count {}]
+      foreach point $points {
+        lassign $point iterm x y
+        set best 0
+        set best_distance -1
+        for {set group 0} {$group < $count} {incr group} {
+          lassign [lindex $centres $group] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $group
+            set best_distance $distance
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $point]]
+      }
+      set centres [lmap group $groups {expr {[llength $group] > 0 ? [centre_of $group] : {0 0}}}]
+    }
+
+    set master [$gate getMaster]
+    set index 0
+    foreach group $groups centre $centres {
+      if {[llength $group] == 0} {
+        continue
+      }
+      lassign $centre x y
+      if {$index == 0} {
+        $gate setLocation $x $y
+        incr index
+        continue
+      }
+      set name [$gate getName]_clone_$index
+      set clone [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block [$gated getName]_clone_$index]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr index
+      incr clones
+    }
+  }
+  puts "cts: $clones clones of $gates clock gates with more than $limit registers"
+}
+
+proc centre_of {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+if {$::env(CTS_GATE_SINKS) ne "" && $::env(CTS_GATE_SINKS) > 0} {
+  clone_clock_gates $::env(CTS_GATE_SINKS)
+  detailed_placement
+}
+
 # CLOCK TREE
 # Buffers and the root come from LVT. SRAMs and clock gates go on the tree
 # builder's macro tree.

@@ -81,3 +81,96 @@ puts [format "cts: lanes' registers at %.1f ps (pins %.1f ps, insertion %.1f ps)
   $target $lane_arrival $insertion $mean $stages]
 detailed_placement
 estimate_parasitics -placement
+
+# PORT REGISTERS
+# A port register's budget counts from the registers' mean clock arrival,
+# so one clocked late eats into its port's budget. A late port register is
+# moved up its tree, one buffer at a time and never past a clock gate,
+# until it is within PORT_SKEW_TARGET_PS of the mean.
+proc port_flops {net direction depth} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set input [$iterm isInputSignal]
+    if {[$master isSequential]} {
+      if {($direction eq "INPUT" && $input && $pin eq "D") || ($direction eq "OUTPUT" && !$input && $pin in {Q QN})} {
+        lappend found $inst
+      }
+    } elseif {$depth < 6 && [regexp {^(BUF|INV|HB[0-9])} [$master getName]]} {
+      if {$direction eq "INPUT" && $input} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend found {*}[port_flops [$output getNet] $direction [expr {$depth + 1}]]
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && !$input} {
+        lappend found {*}[port_flops [[$inst findITerm A] getNet] $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {core_clk fab_clk} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend port_registers {*}[port_flops [$bterm getNet] [$bterm getIoType] 0]
+}
+set clock_pins {}
+foreach inst [lsort -unique $port_registers] {
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend clock_pins [list $pin [$inst findITerm CLK]]
+    }
+  }
+}
+set moved 0
+set late {core_clk -1e9 fab_clk -1e9}
+foreach clock {core_clk fab_clk} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  foreach entry $clock_pins {
+    lassign $entry pin iterm
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || [get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    while {$arrival - $mean > $::env(PORT_SKEW_TARGET_PS)} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      incr moved
+    }
+    dict set late $clock [expr {max([dict get $late $clock], $arrival - $mean)}]
+  }
+}
+puts [format "cts: %d port registers, %d moves up their trees, latest after the mean by %.1f ps (core_clk) and %.1f ps (fab_clk)" \
+  [llength $clock_pins] $moved [dict get $late core_clk] [dict get $late fab_clk]]

@@ -16,9 +16,23 @@ set dbu [$block getDbUnitsPerMicron]
 scan_replace_flops
 
 # OUTLINE
-# Cells (with their scan flops) and the five macros fill the stated share of
-# a 1.5:1 core. The die adds a margin of two rows, enough for the edge rails
-# and their vias to stay inside it.
+# The outline was fixed at RTL freeze, from 52% starting utilization at
+# 1.5:1, and is taken as given so that a later netlist cannot move it. The
+# die keeps a margin of two rows outside the core, enough for the edge rails
+# and their vias.
+set row_height 0.27
+set site_width 0.054
+set margin 0.54
+set die_width $::env(LANE_DIE_WIDTH_UM)
+set die_height $::env(LANE_DIE_HEIGHT_UM)
+set width [expr {$die_width - 2 * $margin}]
+set height [expr {$die_height - 2 * $margin}]
+foreach {size pitch} [list $width $site_width $height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "floorplan: core side $size um is not a multiple of $pitch um"
+  }
+}
+
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -32,17 +46,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization $::env(LANE_UTILIZATION)
-set aspect $::env(LANE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.27
-set site_width 0.054
-set height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set width [expr {ceil($height * $aspect / $site_width) * $site_width}]
+puts [format "floorplan: die %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-set margin 0.54
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

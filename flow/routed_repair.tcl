@@ -55,6 +55,13 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
@@ -77,41 +84,34 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
     $inst setPlacementStatus PLACED
   }
 
-  # A cell that abuts a new or resized one can lose the access point that
-  # its wires end on, and detailed routing then stops with DRT-1231. New and
-  # resized cells therefore keep two sites clear on each side, and the nets
-  # of their neighbours are routed again too.
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-  }
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set touched $changed
+  # Only nets whose pins changed or moved are routed again: those on new,
+  # resized or moved cells, and those that a removed buffer joined. Every
+  # other cell stayed where it was. Rerouting the neighbours' nets as well
+  # took 4,246 nets for 131 changed cells at the top, and the router then
+  # stayed at 1,252 markers in the crowded band.
+  set changed_names {}
   foreach inst $changed {
-    set box [$inst getBBox]
-    foreach row [dict keys $rows] {
-      if {abs($row - [$box yMin]) > [$box getDY] + $reach} {
-        continue
-      }
-      foreach other [dict get $rows $row] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-          lappend touched $other
-        }
-      }
-    }
+    dict set changed_names [$inst getName] 1
   }
   set rerouted {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
-        dict set rerouted [$net getName] 1
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$moved} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+          set moved 1
+          break
         }
+      }
+    }
+    if {$moved} {
+      dict set rerouted $name 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
@@ -123,7 +123,7 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   # that pin's cell are then routed again too, and the router starts over.
   set attempt 0
   while {[catch {tee -file $reports/repair_route.log [list detailed_route -output_drc $reports/repair_drc.rpt \
-      -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]} message]} {
+      -droute_end_iter $::env(ROUTED_REPAIR_ITERATIONS) -verbose 1]} message]} {
     set log [open $reports/repair_route.log]
     set text [read $log]
     close $log
@@ -146,6 +146,17 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
       }
     }
     puts "repair: DRT-1231 at $inst_name, its $nets routed nets are routed again"
+  }
+
+  # A route that ends with markers is not kept: the stage then hands on the
+  # unrepaired database, and says so, and sign-off sees the misses.
+  set drc [open $reports/repair_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+  if {$markers > 0} {
+    puts "repair: FAILED, the incremental route ended with $markers markers; the routed database is handed on unrepaired"
+    file copy -force $out/6_final.odb $out/6_repaired.odb
+    exit
   }
 
   filler_placement $::env(FILL_CELLS)

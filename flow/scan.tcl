@@ -169,7 +169,8 @@ proc scan_stitch {chains exclude_last} {
 }
 
 # Top: chain k runs through the top's own flops, then through chain k of
-# the lanes, which the RTL already joins from the first lane to the last.
+# the lanes, which the RTL already joins from the first lane to the last
+# and on to scan_out.
 # Flops on the second clock form a segment at the head of each chain, closed
 # by a lockup latch on that clock.
 proc scan_stitch_top {chains exclude_last main_clock first_lane last_lane} {
@@ -219,11 +220,11 @@ proc scan_stitch_top {chains exclude_last main_clock first_lane last_lane} {
     set net [scan_connect [lindex $main_orders $chain] $net]
     $lane_si connect $net
 
+    # The RTL gates the last lane's chain end onto scan_out with scan_en.
     set lane_so [$lane_out findITerm scan_out\[$chain\]]
     if {[$lane_so getNet] eq "NULL"} {
-      $lane_so connect [odb::dbNet_create $block ${last_lane}_scan_out_$chain]
+      error "scan: $last_lane/scan_out\[$chain\] reaches no port"
     }
-    scan_drive_port scan_out\[$chain\] [$lane_so getNet]
     puts "scan: chain $chain has [llength [lindex $main_orders $chain]] + [llength [lindex $other_orders $chain]] top flops"
   }
 }

@@ -5,11 +5,17 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
-export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export THREADS = 8
+
+# Layer RC of the estimates. The top's is fitted to the extraction of its
+# own route (scripts/calibrate_rc.py), where the estimate with the kit's
+# figures read half the extracted slew on long nets. The lane was closed and
+# signed off on the kit's figures.
+RC_SCRIPT_lane = $(PLATFORM_DIR)/setRC.tcl
+RC_SCRIPT_top = $(CURDIR)/flow/layer_rc.tcl
 
 # SYNTHESIS
 # Flip-flops, clock gates and clock buffers come from LVT only. DFFHQx4 has
@@ -26,8 +32,9 @@ CQ_DEPTH ?=
 export CQ_DEPTH
 
 # FLOORPLAN, LANE
-export LANE_UTILIZATION = 0.52
-export LANE_ASPECT = 1.5
+# The outline fixed at RTL freeze.
+export LANE_DIE_WIDTH_UM = 115.29
+export LANE_DIE_HEIGHT_UM = 77.22
 export LANE_CHANNEL_MIN_UM = 6.0
 export LANE_TAG_PATTERN = *tag*
 # Pin groups west and east of the clock. Updates and accesses take the east
@@ -81,8 +88,21 @@ CTS_CLUSTER_SIZE_lane = 20
 CTS_CLUSTER_SIZE_top = 12
 CTS_CLUSTER_DIAMETER_UM_lane = 40
 CTS_CLUSTER_DIAMETER_UM_top = 25
+# Registers behind one clock gate, at most, before the gate is cloned. At 24
+# the top had 198 clones of 85 gates, which the tree builder clocked up to
+# 120 ps before their neighbours, and hold repair ran out of buffers (8,155
+# endpoints). Only the ingress buffer's wide gates are cloned now.
+CTS_GATE_SINKS_lane = 0
+CTS_GATE_SINKS_top = 128
+# A port register at the top may sit this far after the mean clock arrival
+# before it is moved up its tree. The specification allows 58.8 ps.
+export PORT_SKEW_TARGET_PS = 30
 export SETUP_MARGIN_PS = 40
-export HOLD_MARGIN_PS = 10
+HOLD_MARGIN_PS_lane = 10
+# At the top, hold read 20 ps worse once extracted than at global route, on
+# scan paths between the skid buffers' gated trees. A margin of 25 ps asked
+# for more hold buffers than repair may insert.
+HOLD_MARGIN_PS_top = 15
 
 # ROUTING
 export ROUTE_LAYER_ADJUSTMENT = 0.25
@@ -99,11 +119,10 @@ ROUTE_SLEW_MARGIN_top = 30
 # Percent kept free when slew is repaired again on the extracted wires.
 export ROUTED_SLEW_MARGIN = 5
 ROUTED_REPAIR_lane = 1
-# At the top the repair of 131 cells rerouted 4,246 nets, passed one lost
-# access point (DRT-1231) by routing that cell's nets again, and then stayed
-# at 1,252 router markers from the fourth to the 64th iteration. The top
-# therefore keeps its clean route, and this stage only reports there.
-ROUTED_REPAIR_top = 0
+ROUTED_REPAIR_top = 1
+# Iterations of the incremental route after a repair. The failed one at the
+# top stayed at the same markers from its fourth iteration to its 64th.
+export ROUTED_REPAIR_ITERATIONS = 16
 # The lane reached no violations at its eighth iteration, and each of its
 # first three took 10 to 17 minutes on eight threads.
 ROUTE_END_ITERATION_lane = 64

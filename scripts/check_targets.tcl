@@ -282,19 +282,21 @@ if {$level eq "gue_lane"} {
   lassign $core core_x0 core_y0 core_x1 core_y1
   set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
   set utilization [expr {$area / $core_area}]
-  set setting_value [number_setting LANE_UTILIZATION]
-  set ok [expr {abs($utilization - $target(utilization)) <= $tolerance(utilization)
-                && $setting_value ne "" && $setting_value == $target(utilization)}]
-  report utilization $ok [format "%.1f%% of the core (%.0f of %.0f um2), target %.0f%% within %.1f points, LANE_UTILIZATION = %s" \
+  set ok [expr {abs($utilization - $target(utilization)) <= $tolerance(utilization)}]
+  report utilization $ok [format "%.1f%% of the core (%.0f of %.0f um2), target %.0f%% within %.1f points" \
     [expr {100 * $utilization}] $area $core_area [expr {100 * $target(utilization)}] \
-    [expr {100 * $tolerance(utilization)}] [expr {$setting_value eq "" ? "not set" : $setting_value}]]
+    [expr {100 * $tolerance(utilization)}]]
 
+  # The outline is fixed in the settings, and the database must hold it.
   set aspect [expr {$die_width / $die_height}]
-  set setting_value [number_setting LANE_ASPECT]
+  set width_setting [number_setting LANE_DIE_WIDTH_UM]
+  set height_setting [number_setting LANE_DIE_HEIGHT_UM]
   set ok [expr {abs($aspect / $target(aspect) - 1) <= $tolerance(aspect)
-                && $setting_value ne "" && $setting_value == $target(aspect)}]
-  report aspect $ok [format "outline %.3f:1, target %.1f:1 within %.0f%%, LANE_ASPECT = %s" \
-    $aspect $target(aspect) [expr {100 * $tolerance(aspect)}] [expr {$setting_value eq "" ? "not set" : $setting_value}]]
+                && $width_setting ne "" && abs($width_setting - $die_width) < 0.001
+                && $height_setting ne "" && abs($height_setting - $die_height) < 0.001}]
+  report aspect $ok [format "outline %.3f x %.3f um, %.3f:1, target %.1f:1 within %.0f%%, settings %s x %s" \
+    $die_width $die_height $aspect $target(aspect) [expr {100 * $tolerance(aspect)}] \
+    [expr {$width_setting eq "" ? "not set" : $width_setting}] [expr {$height_setting eq "" ? "not set" : $height_setting}]]
 }
 
 # KEEP-OUTS AND CHANNELS
@@ -602,8 +604,38 @@ report layers [expr {![llength $misses]}] [expr {[llength $misses] ? [join $miss
 
 # SCAN CHAINS
 # A chain is traced from scan_in[k] through SI pins, and through buffers,
-# inverters and lockup latches on the way, to scan_out[k]. At the top it
-# passes through chain k of lanes 0 to 3 in turn.
+# inverters and lockup latches on the way, to scan_out[k]. Hold repair can
+# string a dozen buffers into one link. At the top the chain passes through
+# chain k of lanes 0 to 3 in turn, and reaches scan_out[k] through an AND
+# gate with scan_en.
+proc driven_by_port {net port depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && $depth < 40} {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [driven_by_port [$input getNet] $port [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc gated_by_scan_enable {inst pin} {
+  if {![regexp {^AND2} [[$inst getMaster] getName]] || $pin ni {A B}} {
+    return 0
+  }
+  set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+  return [expr {$other ne "NULL" && [$other getNet] ne "NULL" && [driven_by_port [$other getNet] scan_en 0]}]
+}
+
 proc scan_successors {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -617,7 +649,8 @@ proc scan_successors {net depth} {
       }
     } elseif {$pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {$depth < 6 && [regexp {^(BUF|INV|HB[0-9]|DLL|DHL)} [$master getName]] && $pin in {A D}} {
+    } elseif {$depth < 40 && (([regexp {^(BUF|INV|HB[0-9]|DLL|DHL)} [$master getName]] && $pin in {A D})
+                             || [gated_by_scan_enable $inst $pin])} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_successors [$output getNet] [expr {$depth + 1}]]

@@ -99,6 +99,35 @@ set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
 puts [format "flat-timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode $corner \
   [expr {$setup * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold * 1e12}] [expr {$hold_tns * 1e12}]]
+
+# CLOCK GATE ENABLES
+# A gate sits at the root of its gated branch, so its clock comes earlier
+# than its registers' and its enable has less time than a register's data.
+if {$mode eq "func"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {[llength $gates] == 0} {
+    fail "no clock gate found"
+  }
+  set enables {}
+  foreach gate $gates {
+    set pin [get_pins -quiet [get_full_name $gate]/ENA]
+    if {$pin eq ""} {
+      fail "clock gate [get_full_name $gate] has no ENA pin"
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      fail "clock gate [get_full_name $gate] has an untimed enable"
+    }
+    lappend enables [list [get_full_name $gate] $slack]
+  }
+  set enables [lsort -real -index 1 $enables]
+  puts [format "flat-timing: %d clock gates, enable slack at %s from %.1f to %.1f ps" [llength $enables] $corner \
+    [expr {[lindex $enables 0 1] * 1e12}] [expr {[lindex $enables end 1] * 1e12}]]
+  foreach entry $enables {
+    puts [format "clock gate enable %8.1f ps  %s" [expr {[lindex $entry 1] * 1e12}] [lindex $entry 0]]
+  }
+}
+
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max

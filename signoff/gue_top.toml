@@ -44,7 +44,7 @@ lib = { slow = "$lane/gue_lane_SS.lib", typical = "$lane/gue_lane_TT.lib", fast 
 hold = { scan_en = 0, test_mode = 0, "gue_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flip-flops for scan flip-flops and stitches the top segments and the lane chains after placement; the RTL declares the scan ports and ties scan_out low. Each lane's scan_in pins are fed by the top's chain segments after stitching and by the top's scan_in ports before it; with scan_en low a lane reads them nowhere, so they are held for the comparison"
+reason = "the flow swaps the flip-flops for scan flip-flops and stitches the top segments and the lane chains after placement; the RTL declares the scan ports and gates the last lane's scan_out with scan_en. Each lane's scan_in pins are fed by the top's chain segments after stitching and by the top's scan_in ports before it; with scan_en low a lane reads them nowhere, so they are held for the comparison"
 
 # CROSSINGS
 [[crossing]]

@@ -107,6 +107,8 @@ module gue_egress (
     end
   end
 
+  // The data clock runs only for id_load or reply_load, which waiting tells
+  // apart, so egr_ready reaches the gate's enable and not the data select.
   gue_icg u_data_icg (
     .clk         (clk),
     .enable      (id_load || reply_load),
@@ -115,7 +117,7 @@ module gue_egress (
   );
 
   always_ff @(posedge data_clk) begin
-    egr_data_q <= id_load ? id_data : {64'd0, reply_data};
+    egr_data_q <= (waiting != 4'd0) ? id_data : {64'd0, reply_data};
   end
 
 endmodule

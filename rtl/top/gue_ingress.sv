@@ -62,7 +62,10 @@ module gue_ingress (
   assign buffer_count_next = buffer_count + {1'b0, accept} - {1'b0, buffer_pop};
   assign fence_hold_next = (fence_hold && !reply_taken) || (accept && ing_type);
   assign head_write = (accept && (buffer_count == 2'd0)) || (buffer_pop && (accept || (buffer_count == 2'd2)));
-  assign second_write = accept && (buffer_count_next == 2'd2);
+  // The second entry takes every accepted beat. It is read only once the
+  // count reaches two, which happens only in a cycle that writes it, so the
+  // enable needs no term from the pop decision behind the skid buffers.
+  assign second_write = accept;
 
   gue_icg u_head_icg (
     .clk         (clk),

@@ -37,9 +37,6 @@ module gue_top (
 
   assign test_enable = scan_en | test_mode;
 
-  // Chains are stitched by the flow.
-  assign scan_out = 8'd0;
-
   // LANE SIGNALS
   logic [3:0]       upd_valid;
   logic [3:0][11:0] upd_index;
@@ -69,6 +66,10 @@ module gue_top (
   assign lane_scan_in[1] = lane_scan_out[0];
   assign lane_scan_in[2] = lane_scan_out[1];
   assign lane_scan_in[3] = lane_scan_out[2];
+
+  // Chains are stitched by the flow and end on the last lane. scan_out is
+  // held low outside shift, since the chains' last flops have no reset.
+  assign scan_out = lane_scan_out[3] & {8{scan_en}};
 
   // RESETS
   logic core_rst_n_sync;

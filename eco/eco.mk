@@ -1,0 +1,94 @@
+# LATE KIT UPDATE
+# The update is written into copies under build/kit_eco, and each level's
+# ECO starts from the frozen level's routed repair stage, in build/LEVEL_eco.
+# The frozen flow's scripts do the work, on the updated views: extraction
+# with the raised capacitance, repair with the allowed cells only, and the
+# incremental route of the nets that changed. The top's ECO reads the one
+# ECO'd lane.
+ECO_KIT_DIR := $(abspath $(BUILD_DIR)/kit_eco)
+ECO_DIR := $(abspath $(BUILD_DIR)/$(LEVEL)_eco)
+ECO_LANE_DIR := $(abspath $(BUILD_DIR)/gue_lane_eco)
+ECO_RC_SCRIPT_gue_lane := $(ECO_KIT_DIR)/asap7_setRC.tcl
+ECO_RC_SCRIPT_gue_top := $(ECO_KIT_DIR)/flow_layer_rc.tcl
+ECO_RULES := $(ECO_KIT_DIR)/rcx_patterns.rules
+ECO_VIEWS = $(if $(filter gue_top,$(LEVEL)),$(ECO_LANE_DIR)/gue_lane.lef $(ECO_LANE_DIR)/gue_lane_SS.lib $(ECO_LANE_DIR)/gue_lane_FF.lib)
+ECO_ENV = env KIT_DIR=$(ECO_KIT_DIR) LEVEL_DIR=$(ECO_DIR) LANE_DIR=$(ECO_LANE_DIR) \
+  RC_SCRIPT=$(ECO_RC_SCRIPT_$(LEVEL)) RCX_RULES=$(ECO_RULES) ROUTED_REPAIR=1
+ECO_INPUTS = $(ECO_KIT_DIR)/banned_cells.list $(ECO_RULES) $(ECO_RC_SCRIPT_$(LEVEL)) $(ECO_VIEWS)
+
+kit-eco:
+	@$(STAGE) eco_kit $(ECO_KIT_DIR)/banned_cells.list \
+	  "eco/kit_update.py eco/banned_cells.txt flow/layer_rc.tcl $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl" "$(LIB_DIR)" \
+	  python3 eco/kit_update.py $(LIB_DIR) $(RCX_RULES) $(ECO_KIT_DIR) $(PLATFORM_DIR)/setRC.tcl flow/layer_rc.tcl
+
+eco: kit-eco repair $(if $(filter gue_top,$(LEVEL)),lane-eco-views)
+	@$(STAGE) eco_start $(ECO_DIR)/6_final.odb "$(LEVEL_DIR)/6_repaired.odb" "" \
+	  cp $(LEVEL_DIR)/6_repaired.odb $(ECO_DIR)/6_final.odb
+	@$(STAGE) eco_repair $(ECO_DIR)/6_repaired.odb \
+	  "$(ECO_DIR)/6_final.odb $(SDC_FILE) $(ECO_INPUTS) flow/extract.tcl flow/routed_repair.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(ROUTED_REPAIR_ITERATIONS)" \
+	  $(ECO_ENV) sh -c "EXTRACT_DB=$(ECO_DIR)/6_final.odb EXTRACT_SPEF=$(ECO_DIR)/reports/routed_extracted.spef \
+	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl"
+	@$(STAGE) eco_finish $(ECO_DIR)/6_final.spef \
+	  "$(ECO_DIR)/6_repaired.odb $(ECO_INPUTS) flow/finish.tcl flow/names.tcl $(COMMON_TCL)" "$(KIT_SETTINGS)" \
+	  $(ECO_ENV) $(OPENROAD) flow/finish.tcl
+	@CHECK_DB=$(ECO_DIR)/final.odb BANNED_LIST=$(ECO_KIT_DIR)/banned_cells.list \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/count_banned.tcl
+
+ECO_GDS_LIBRARIES = $(KIT_GDS) $(if $(filter gue_top,$(LEVEL)),$(ECO_LANE_DIR)/6_final.gds)
+ECO_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+  $(filter %.lef,$(ECO_VIEWS))
+
+eco-gds: eco $(if $(filter gue_top,$(LEVEL)),lane-eco-gds)
+	@$(STAGE) eco_gds $(ECO_DIR)/6_final.gds \
+	  "$(ECO_DIR)/6_final.def flow/gds.py $(filter-out $(KIT_GDS),$(ECO_GDS_LIBRARIES)) $(filter %.lef,$(ECO_VIEWS))" \
+	  "$(ECO_GDS_LIBRARIES) | $(ECO_GDS_LEFS) | $(GDS_EMPTY_CELLS)" \
+	  klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/6_final.def -rd top=$(LEVEL) \
+	  -rd out=$(ECO_DIR)/6_final.gds -rd tech=$(KLAYOUT_TECH) -rd "lefs=$(ECO_GDS_LEFS)" \
+	  -rd "gds=$(ECO_GDS_LIBRARIES)" -rd "empty=$(GDS_EMPTY_CELLS)"
+
+# Views of the ECO'd level, one corner a session as for the frozen level.
+ECO_VIEW_INPUTS = $(ECO_DIR)/final.odb $(ECO_DIR)/6_final.spef $(ECO_INPUTS) flow/abstract.tcl $(COMMON_TCL)
+
+eco-abstract: eco
+	@$(STAGE) eco_abstract_lef $(ECO_DIR)/$(LEVEL).lef "$(ECO_VIEW_INPUTS)" "$(KIT_SETTINGS) lef" \
+	  $(ECO_ENV) VIEW_STAGE=6_final VIEW_KIND=lef $(OPENROAD) flow/abstract.tcl
+	@for corner in SS TT FF; do \
+	  $(STAGE) eco_abstract_$$corner $(ECO_DIR)/$(LEVEL)_$$corner.lib "$(ECO_VIEW_INPUTS) $(SDC_FILE)" \
+	    "$(KIT_SETTINGS) lib $$corner" \
+	    $(ECO_ENV) VIEW_STAGE=6_final VIEW_KIND=lib VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+
+eco-views: eco-abstract eco-gds
+	@for mode in func shift; do \
+	  $(STAGE) eco_sdc_$$mode $(ECO_DIR)/$(LEVEL).$$mode.sdc \
+	    "$(ECO_VIEW_INPUTS) constraints/$(LEVEL).$$mode.sdc" "$(KIT_SETTINGS) sdc $$mode" \
+	    $(ECO_ENV) VIEW_STAGE=6_final VIEW_KIND=sdc VIEW_CORNER=SS VIEW_SDC=constraints/$(LEVEL).$$mode.sdc \
+	    VIEW_OUT=$(ECO_DIR)/$(LEVEL).$$mode.sdc $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+	@mkdir -p $(ECO_DIR)/views
+	@cp $(ECO_DIR)/$(LEVEL).lef $(ECO_DIR)/$(LEVEL)_SS.lib $(ECO_DIR)/$(LEVEL)_TT.lib \
+	  $(ECO_DIR)/$(LEVEL)_FF.lib $(ECO_DIR)/$(LEVEL).func.sdc $(ECO_DIR)/$(LEVEL).shift.sdc $(ECO_DIR)/views/
+	@cp $(ECO_DIR)/6_final.gds $(ECO_DIR)/views/$(LEVEL).gds
+	@cp $(ECO_DIR)/6_final.v $(ECO_DIR)/views/$(LEVEL).v
+	@cp $(ECO_DIR)/6_final.spef $(ECO_DIR)/views/$(LEVEL).spef
+	@ls $(ECO_DIR)/views
+
+lane-eco-views:
+	@$(MAKE) --no-print-directory eco-abstract LEVEL=gue_lane
+
+lane-eco-gds:
+	@$(MAKE) --no-print-directory eco-gds LEVEL=gue_lane
+
+# BANNED CELLS
+# Zero instances of the removed cells at both levels in both states.
+banned-cells: kit-eco
+	@status=0; \
+	for db in $(BUILD_DIR)/gue_lane/final.odb $(BUILD_DIR)/gue_top/final.odb \
+	    $(BUILD_DIR)/gue_lane_eco/final.odb $(BUILD_DIR)/gue_top_eco/final.odb; do \
+	  CHECK_DB=$$db BANNED_LIST=$(ECO_KIT_DIR)/banned_cells.list \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/count_banned.tcl || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: kit-eco eco eco-gds eco-abstract eco-views lane-eco-views lane-eco-gds banned-cells
