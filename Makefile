@@ -45,7 +45,7 @@ export RC_SCRIPT := $(RC_SCRIPT_$(LEVEL_SHORT))
 # Clock gates are cloned at the top only, and the lane's settings stay as
 # they were signed off.
 export CTS_GATE_SINKS := $(CTS_GATE_SINKS_$(LEVEL_SHORT))
-TOP_CTS_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(CTS_GATE_SINKS) $(PORT_SKEW_TARGET_PS))
+TOP_CTS_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(CTS_GATE_SINKS) $(PORT_SKEW_TARGET_PS) $(ROUTE_SLEW_MARGIN))
 # The top's fitted layer RC is an input of its stages; the kit's file is not.
 RC_INPUT := $(if $(filter gue_top,$(LEVEL)),flow/layer_rc.tcl)
 export CTS_CLUSTER_SIZE := $(CTS_CLUSTER_SIZE_$(LEVEL_SHORT))
@@ -258,8 +258,9 @@ ir-sources:
 	  openroad -no_init -no_splash -threads 2 -exit scripts/ir_sources.tcl
 
 # FULL SIGN-OFF
-# Both levels from a clean checkout to GDS and their hand-off views, then
-# the sign-off command on each and the project's own checks. It takes hours.
+# Both levels in both states, frozen and after the kit update, from a clean
+# checkout to GDS and their hand-off views, then the sign-off command on all
+# four and the project's own checks. It takes hours.
 OWN_CHECKS = \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_top" \
@@ -268,14 +269,24 @@ OWN_CHECKS = \
   "$(MAKE) --no-print-directory fourstate TOP_NETLIST=$(BUILD_DIR)/gue_top/6_final.v LANE_NETLIST=$(BUILD_DIR)/gue_lane/6_final.v" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=gue_lane" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory flat-timing"
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=6_final" \
+  "$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco KIT_DIR=$(abspath $(BUILD_DIR))/kit_eco \
+    FLAT_TOP_NETLIST=$(BUILD_DIR)/gue_top_eco/6_final.v FLAT_LANE_NETLIST=$(BUILD_DIR)/gue_lane_eco/6_final.v \
+    FLAT_TOP_SPEF=$(BUILD_DIR)/gue_top_eco/6_final.spef FLAT_LANE_SPEF=$(BUILD_DIR)/gue_lane_eco/6_final.spef" \
+  "$(MAKE) --no-print-directory banned-cells" \
+  "$(MAKE) --no-print-directory own-check-faults"
 SIGNOFF_RUNS = \
   "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --out $(SIGNOFF_OUT)/gue_lane" \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --out $(SIGNOFF_OUT)/gue_top"
+  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --out $(SIGNOFF_OUT)/gue_top" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_lane_eco.toml --out $(SIGNOFF_OUT)/gue_lane_eco" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_top_eco.toml --out $(SIGNOFF_OUT)/gue_top_eco"
 
 signoff:
 	@$(MAKE) --no-print-directory views LEVEL=gue_lane
 	@$(MAKE) --no-print-directory views LEVEL=gue_top
+	@$(MAKE) --no-print-directory eco-views LEVEL=gue_lane
+	@$(MAKE) --no-print-directory eco-views LEVEL=gue_top
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
 	  echo "signoff: $$step"; \

@@ -16,9 +16,9 @@ after the kit update ECO. The chip takes the ECO'd views, which match the
 updated kit, and the hand-off also holds the ECO script. ``make signoff``
 rebuilds every level from a clean checkout and runs the sign-off.
 
-=================== ============================== ==========================
-View                Content                        File under build/LEVEL/views
-=================== ============================== ==========================
+=================== ============================== ================================
+View                Content                        File
+=================== ============================== ================================
 GDS                 layout; the top's holds the    ``LEVEL.gds``
                     lane's, SRAM cells are empty
 LEF                 abstract with pins and         ``LEVEL.lef``
@@ -30,13 +30,28 @@ Netlist             Verilog after routing, without ``LEVEL.v``
 SPEF                extracted parasitics           ``LEVEL.spef``
 SDC                 ``func`` and ``shift``, port   ``LEVEL.func.sdc``,
                     budgets resolved on the tree   ``LEVEL.shift.sdc``
-=================== ============================== ==========================
+=================== ============================== ================================
 
-``make views LEVEL=gue_lane`` and ``make views LEVEL=gue_top`` build them
-from the routed database. The Liberty models are written from the SDC
-without its ``set_driving_cell``, which ``write_timing_model`` would
-otherwise count into every arc. The extraction rules are the kit's single
-set, so the SPEF serves every corner.
+The frozen views are in ``build/LEVEL/views`` (``make views LEVEL=...``)
+and the views after the kit update in ``build/LEVEL_eco/views`` (``make
+eco-views LEVEL=...``), for ``gue_lane`` and ``gue_top``. The Liberty
+models are written from the SDC without its ``set_driving_cell``, which
+``write_timing_model`` would otherwise count into every arc. Each state has
+one set of extraction rules, so its SPEF serves every corner.
+
+The kit update
+~~~~~~~~~~~~~~
+
+The updated kit has no SLVT flip-flop, latch or clock gate and no SLVT
+buffer or inverter of drive 1 or less (the list is in *Luffa-GUE
+implementation plan*, Kit update ECO), and 12% more wire capacitance on M1
+to M3 and 8% more on M4 to M7. ``eco/kit_update.py`` writes those views
+into ``build/kit_eco`` from the installed kit, and the ECO runs the routed
+repair stage on each level's routed database with them. The outline, the
+pins, the lanes' and macros' placement and every cell that was not resized
+or added stay where they were, so the ECO'd views drop into the same
+floorplan. The chip's own timing must use the updated kit too, since the
+block's views after the ECO are characterized on it.
 
 Clocks
 ------
@@ -89,10 +104,10 @@ accesses":
 Floorplan and pins
 ------------------
 
-The top is 241.272 x 216.0 um (``top-place-1``), with the lanes in a
-2 x 2 block over a 50.22 um band along the south edge. The block routes on
-M1 to M7, and M8 and M9 carry its power mesh. The chip routes no signal
-over the block on M8 or M9.
+The top is 241.272 x 235.98 um, with the lanes in a 2 x 2 block over a
+70 um band along the south edge. The block routes on M1 to M7, and M8 and
+M9 carry its power mesh. The chip routes no signal over the block on M8 or
+M9.
 
 ======================================= ======
 Ports                                   Edge
@@ -117,15 +132,16 @@ buses and power vias.
 Power and IR drop
 -----------------
 
-The power pins are the M9 straps of VDD and VSS. Power enters from
-flip-chip bumps on one 40 um grid for each rail, with the VDD and VSS grids
-offset by 20 um, and each 16 um pad sits over straps of its rail. The chip
-must place the block so that its M9 straps lie under the bump columns of
-their rail. The block draws about 60 mW (estimate, to be replaced by the
-workload's activity).
+The power pins are the M9 straps of VDD and VSS, 2 um wide on an 8 um
+pitch. Power enters from flip-chip bumps on one 40 um grid for each rail,
+with the VDD and VSS grids offset by 20 um, and each 16 um pad sits over
+straps of its rail. The chip must place the block so that its M9 straps
+lie under the bump columns of their rail. The block draws 184 mW on the
+sign-off's workload (``top-signoff-3``), most of it in the SRAM macros at
+the specification's estimates.
 
 The specification's 3% static drop per rail is spent inside the block,
-from bump to cell: 0.8% in the lane and 2.2% in the top, because the two
+from bump to cell: 0.9% in the lane and 2.1% in the top, because the two
 drops add. The chip must hold the supply at the bumps, and any drop in the
 package or above the bumps comes from the chip's budget.
 
@@ -134,11 +150,12 @@ Scan
 
 The block has eight scan chains at the ports ``scan_in[7:0]`` and
 ``scan_out[7:0]``. Chain k runs through the top's own segment k and then
-lane chain k of lanes 0 to 3. A chain holds about 3,390 flip-flops
-(``top-place-1``). Shift runs at 100 MHz on both clocks with ``test_mode``
+lane chain k of lanes 0 to 3. A chain holds about 3,390 flip-flops. Shift runs at 100 MHz on both clocks with ``test_mode``
 and ``scan_en`` high. Each chain starts with about 160 flip-flops of the
 ``fab_clk`` domain, fed from ``scan_in``, followed by a lockup latch, and
-ends in the ``core_clk`` domain at ``scan_out``. The chip joins the chains
+ends in the ``core_clk`` domain at ``scan_out``. While ``scan_en`` is low
+``scan_out`` is held low, so the chip sees no unknown there after reset.
+The chip joins the chains
 at these ports, in parallel or end to end, and places a lockup latch where
 it joins chains on different clock trees.
 
@@ -165,16 +182,9 @@ repairs hold at FF against it.
 Known risks
 -----------
 
-- The lane's placed setup slack at SS is +93.8 ps with ideal clocks
-  (``lane-place-depth32``, estimate), and its worst paths run from a
-  vertex-bank read into the update unit. Clock tree synthesis and routing
-  have not been run.
-- The crossbar buses to the north lanes cross the south lanes on the two
-  thirds of M7 left to the block. The stripes split the buses into groups
-  of 40 tracks. Global routing after placement showed no overflow
-  (``top-place-1``), but detailed routing has not been run.
-- Five macros in each small lane crowd its pins and channels. The placed
-  lane has 14.47 um channels, and its routing has not been run yet.
+- The raised wire capacitance of the kit update took 28.7 ps of the
+  lane's 37.7 ps setup slack at SS (``lane-eco-1``). A chip that adds
+  load on the lane's paths, or a later kit change, has little room left.
 - The changed-ID credits between lane and top (eight per lane) sustain one
   ID per lane per cycle while the credit loop stays within eight cycles.
   A longer loop would lower the throughput of workloads whose updates

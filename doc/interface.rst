@@ -125,8 +125,11 @@ scan_in[7:0]    in    Chain inputs
 scan_out[7:0]   out   Chain outputs
 =============== ===== ====================================================
 
-In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are
-held high, both resets are held released and both clocks run in phase.
+In functional use ``scan_en`` and ``test_mode`` are low, and ``scan_out``
+is held low whatever the chains hold, so it is known from the first edge
+after power-up. The chains' flip-flops have no reset. To shift, both are
+held high, both resets are held released and both clocks run in phase,
+and ``scan_out[k]`` shows the last flip-flop of chain k.
 Chain k runs from ``scan_in[k]`` through the top's ``fab_clk`` segment k,
 the lockup latch ``scan_lockup_<k>``, the top's ``core_clk`` segment k and
 chain k of lanes 0 to 3 to ``scan_out[k]``. The kit's scan flip-flop has
@@ -155,21 +158,21 @@ Registers
 
 Registers are reached only by configuration packets.
 
-======= ============ ===== ======= ==========================================
-Address Name         Type  Reset   Description
-======= ============ ===== ======= ==========================================
+======= ============ ===== ========== ==========================================
+Address Name         Type  Reset      Description
+======= ============ ===== ========== ==========================================
 0x00    ID           RO    0x47550001 Engine identifier and version
-0x01    OP           RW    0       Bits 1:0: 0 FP32 add, 1 integer add,
-                                   2 unsigned minimum; 3 is reserved
-0x02    VERTEX_BASE  RW    0       Bits 19:0: upper 20 bits of the engine's
-                                   vertex IDs
-0x03    UPDATES      RO    0       Updates given a sequence number
-0x04    DROPPED      RO    0       Updates dropped as out of range
-0x05    STALE        RO    0       Updates that entered a conflict queue
-0x06    CHANGED      RO    0       Vertex IDs sent on egress
-0x07    SPILLED      RO    0       Updates written to the spill buffer
-0x08    PARAMS       RO    --      Bits 5:0: conflict-queue depth
-======= ============ ===== ======= ==========================================
+0x01    OP           RW    0          Bits 1:0: 0 FP32 add, 1 integer add,
+                                      2 unsigned minimum; 3 is reserved
+0x02    VERTEX_BASE  RW    0          Bits 19:0: upper 20 bits of the engine's
+                                      vertex IDs
+0x03    UPDATES      RO    0          Updates given a sequence number
+0x04    DROPPED      RO    0          Updates dropped as out of range
+0x05    STALE        RO    0          Updates that entered a conflict queue
+0x06    CHANGED      RO    0          Vertex IDs sent on egress
+0x07    SPILLED      RO    0          Updates written to the spill buffer
+0x08    PARAMS       RO    --         Bits 5:0: conflict-queue depth
+======= ============ ===== ========== ==========================================
 
 Counters are 32 bits, wrap, and are cleared only by a core reset. Bits of a
 register above those listed read as zero and are ignored on a write. A write

@@ -749,9 +749,13 @@ limit is split between the levels:
 ========= ===== ==========================================
 Level     Share Sources
 ========= ===== ==========================================
-Lane      0.8%  its M6 power pins
-Top       2.2%  the bump points on M9, lanes as loads
+Lane      0.9%  its M6 power pins
+Top       2.1%  the bump points on M9, lanes as loads
 ========= ===== ==========================================
+
+The first split was 0.8% and 2.2%. At RTL freeze the lane read 0.799% and
+the top 1.69%, which left the lane no room for the kit update's extra wire
+capacitance, so 0.1 point moved from the top's share to the lane's.
 
 Power is estimated at about 60 mW: 30 mW for the 20 lane macros at 1.5 mW,
 8.4 mW for the top's macros (four at 1.5 mW, two 256x64 at 1.2 mW), and
@@ -783,12 +787,42 @@ SLVT flip-flops, latches and clock gates, and the drive-1 SLVT buffers and
 inverters. It raises wire capacitance by 12% on M1 to M3 and by 8% on M4 to
 M7, in the router's estimates and in extraction.
 
-- The frozen RTL and scripts stay as they are. The ECO is a script on the
-  routed databases, with a script that writes the updated kit views to a
-  run-time copy.
-- Because sequential cells and clock gates are LVT from the first run, the
-  only banned cells expected are drive-1 SLVT buffers and inverters placed
-  by repair. Each is swapped for a cell of the same footprint.
+- The frozen RTL and scripts stay as they are, so make still rebuilds the
+  frozen databases. The ECO (``eco/``) writes the updated kit views to a
+  run-time copy, then runs the frozen flow's routed repair stage on each
+  level's routed database with those views: extraction with the raised
+  capacitance, timing with the updated Liberty, repair of setup, hold, slew
+  and capacitance, and an incremental route of the nets whose pins changed.
+- The flow maps and repairs with LVT and RVT cells only, so no banned cell
+  can be picked, and the updated Liberty no longer holds them either. The
+  banned count is therefore expected to be zero at both levels, and a
+  script counts it on each final database.
+
+The banned cells are every SLVT cell with a flip-flop, latch or clock-gate
+function, and the SLVT buffers and inverters of drive 1 or less. Drive 1
+includes the sub-unit drives xp33 and xp67, so the four hold buffers, whose
+output stage is xp67, are banned too. BUFx2 is the smallest SLVT buffer and
+stays allowed. By pattern (``eco/banned_cells.txt``):
+
+========================= =======================================
+Pattern                   Banned
+========================= =======================================
+``*_ASAP7_75t_SL``        the sequential cells only: DFF*, SDF*,
+                          DHL*, DLL*, ICG*
+``INVx1_ASAP7_75t_SL``    the drive-1 inverter
+``INVxp33_ASAP7_75t_SL``  sub-unit inverters
+``INVxp67_ASAP7_75t_SL``
+``HB1xp67_ASAP7_75t_SL``  the hold buffers
+``HB2xp67_ASAP7_75t_SL``
+``HB3xp67_ASAP7_75t_SL``
+``HB4xp67_ASAP7_75t_SL``
+========================= =======================================
+
+The update removes 49 cells from the kit's SLVT Liberty files at each
+corner. The extraction rules get 12% more coupling and fringe capacitance
+on M1 to M3 and 8% more on M4 to M7, and each level's layer RC for the
+estimates gets the same rise.
+
 - We keep the frozen design's setup slack at SS at 3% of the period
   (35 ps) or more as the ECO's reserve. On a path whose delay is about one
   third wire-driven, 10% more wire capacitance costs about 3% of its delay

@@ -174,3 +174,13 @@ foreach clock {core_clk fab_clk} {
 }
 puts [format "cts: %d port registers, %d moves up their trees, latest after the mean by %.1f ps (core_clk) and %.1f ps (fab_clk)" \
   [llength $clock_pins] $moved [dict get $late core_clk] [dict get $late fab_clk]]
+
+# LONG NETS
+# With the fitted layer RC the top's long band and crossbar nets fail slew
+# by the hundred, and each repeater that repair puts in on global-route
+# wires reroutes its net first: at the route stage that took 45 minutes for
+# 690 cells. Repeaters go in here, on placement wires, and the route stage
+# repairs only what is left.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+detailed_placement
+estimate_parasitics -placement

@@ -16,6 +16,23 @@ gue_lane,setup_slack_ns,0.037728
 gue_lane,synth_cells,16454
 gue_lane,timed_endpoints,22026
 gue_lane,wire_length_um,181670
+gue_lane_eco,bench_cycles,2200
+gue_lane_eco,bench_spill_recovery_cycles,240
+gue_lane_eco,bench_updates_per_cycle,4
+gue_lane_eco,bench_workload_end_ns,5586.6
+gue_lane_eco,bench_workload_start_ns,3000.6
+gue_lane_eco,cell_area_um2,3570.23
+gue_lane_eco,core_area_um2,8695.95
+gue_lane_eco,die_area_um2,8902.69
+gue_lane_eco,excepted_endpoints,0
+gue_lane_eco,exceptions,4
+gue_lane_eco,hold_slack_ns,0.008616
+gue_lane_eco,period_ns,1.176
+gue_lane_eco,power_mw,36.2161
+gue_lane_eco,setup_slack_ns,0.008995
+gue_lane_eco,synth_cells,16454
+gue_lane_eco,timed_endpoints,22026
+gue_lane_eco,wire_length_um,181670
 gue_top,bench_cycles,2200
 gue_top,bench_spill_recovery_cycles,240
 gue_top,bench_updates_per_cycle,4

@@ -114,6 +114,7 @@ if {$mode eq "func"} {
     if {$pin eq ""} {
       fail "clock gate [get_full_name $gate] has no ENA pin"
     }
+    # in the libraries' unit, ps
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack]} {
       fail "clock gate [get_full_name $gate] has an untimed enable"
@@ -122,9 +123,9 @@ if {$mode eq "func"} {
   }
   set enables [lsort -real -index 1 $enables]
   puts [format "flat-timing: %d clock gates, enable slack at %s from %.1f to %.1f ps" [llength $enables] $corner \
-    [expr {[lindex $enables 0 1] * 1e12}] [expr {[lindex $enables end 1] * 1e12}]]
+    [lindex $enables 0 1] [lindex $enables end 1]]
   foreach entry $enables {
-    puts [format "clock gate enable %8.1f ps  %s" [expr {[lindex $entry 1] * 1e12}] [lindex $entry 0]]
+    puts [format "clock gate enable %8.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
   }
 }
 

@@ -29,3 +29,28 @@ scan-shift:
 	@FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(LEVEL) $(NETLIST) $(LANE_NETLIST) $(SCAN_SHIFT_DIR)
 
 .PHONY: scan-shift
+
+# OWN CHECKS ON BAD INPUTS
+# The chain trace must fail on a database with one chain cut, and the
+# banned-cell count on one with a banned inverter planted.
+FAULT_DIR ?= $(BUILD_DIR)/own_check_faults
+FAULT_TOP_DB ?= $(BUILD_DIR)/gue_top/6_final.odb
+FAULT_LANE_DB ?= $(BUILD_DIR)/gue_lane/final.odb
+
+own-check-faults: kit-eco
+	@mkdir -p $(FAULT_DIR)
+	@CHECK_DB=$(FAULT_TOP_DB) OUT_DB=$(FAULT_DIR)/broken_chain.odb \
+	  openroad -no_init -no_splash -exit tests/cases/break_chain.tcl > $(FAULT_DIR)/break_chain.log 2>&1
+	@if CHECK_DB=$(FAULT_DIR)/broken_chain.odb LEVEL=gue_top openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/check_targets.tcl > $(FAULT_DIR)/check_targets.log 2>&1; then \
+	  echo "own-check-faults: FAIL, check-targets passed a cut chain"; exit 1; fi
+	@grep "^FAIL chains" $(FAULT_DIR)/check_targets.log
+	@CHECK_DB=$(FAULT_LANE_DB) OUT_DB=$(FAULT_DIR)/planted.odb \
+	  openroad -no_init -no_splash -exit tests/cases/plant_banned.tcl > $(FAULT_DIR)/plant_banned.log 2>&1
+	@if CHECK_DB=$(FAULT_DIR)/planted.odb BANNED_LIST=$(ECO_KIT_DIR)/banned_cells.list \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/count_banned.tcl > $(FAULT_DIR)/count_banned.log 2>&1; then \
+	  echo "own-check-faults: FAIL, the banned-cell count passed a planted cell"; exit 1; fi
+	@grep "^banned-cells: FAIL" $(FAULT_DIR)/count_banned.log
+	@echo "own-check-faults: PASS, both checks fail on their bad inputs"
+
+.PHONY: own-check-faults
