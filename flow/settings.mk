@@ -111,11 +111,19 @@ ROUTE_ALLOW_CONGESTION_top = 0
 ROUTE_CONGESTION_ITERATIONS_lane = 50
 ROUTE_CONGESTION_ITERATIONS_top = 50
 ROUTE_REPAIR_lane = 1
-ROUTE_REPAIR_top = 1
+# At the top every repeater that repair puts in on global-route wires first
+# reroutes its net over the whole grid, about 5 s each: on the fitted RC
+# that was 250 cells in 18 minutes with most of the nets still to go. The
+# top repairs after its clock tree on placement wires, and on the extracted
+# wires after detailed routing.
+ROUTE_REPAIR_top = 0
 # Percent of the Liberty slew limit kept free on global-route wires. At the
-# top, 15 left 142 pins over the limit once extracted.
+# top, 15 left 142 pins over the limit once extracted, on the kit's layer
+# RC. On the fitted RC the estimate reads close to the extraction, and 30
+# had repair put in a repeater every few minutes, each after a reroute of
+# its net, so the top keeps 10.
 ROUTE_SLEW_MARGIN_lane = 15
-ROUTE_SLEW_MARGIN_top = 30
+ROUTE_SLEW_MARGIN_top = 10
 # Percent kept free when slew is repaired again on the extracted wires.
 export ROUTED_SLEW_MARGIN = 5
 ROUTED_REPAIR_lane = 1

@@ -34,6 +34,7 @@ top-signoff-3        gue_top    sign-off   -27.4    -27.4     -20.0      0      
 top-signoff-4        gue_top    LVS, DRC   --       --        --         --     0 judged          see below
 lane-signoff-3       gue_lane   sign-off   +37.7    0         +7.7       0      0                 208d17b
 lane-eco-1           gue_lane   ECO        +9.0     0         +8.6       0      0                 208d17b
+top-route-4          gue_top    routing    -250.1   --        -111.8     0      0 (router)        see below
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -74,5 +75,6 @@ Records: *lane-synth-depth*, *lane-place-depth32*, *top-place-1* (which
 also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *lane-route-1*, *lane-signoff-1*, *top-route-1*, *lane-signoff-2*,
 *top-route-2*, *top-signoff-1*, *top-signoff-2*, *top-route-3*,
-*top-signoff-3*, *top-signoff-4*, *lane-signoff-3* and *lane-eco-1* in
-this folder.
+*top-signoff-3*, *top-signoff-4*, *lane-signoff-3*, *lane-eco-1* and *top-route-4* in this folder.
+top-route-4 ran on the flow of the commit that adds its record; its slack
+figures are the repair stage's, on the flow's own extraction.

@@ -14,100 +14,70 @@ crossbar, spill buffer, retire bitmap, egress and the fabric port. It has
 26 SRAM macros and about 113,000 placed instances (four lanes of 20,147
 and the top, estimate).
 
-![Routed lane, run lane-signoff-1](doc/images/gue_lane_routed.png)
+![Routed lane, run lane-signoff-3](doc/images/gue_lane_routed.png)
 
-*Routed lane (run lane-signoff-1): the five register files along the north
-edge, logic and clock tree in the south half.*
+*Routed lane (run lane-signoff-3), placement density with the metal
+hidden: the five register files along the north edge, logic and clock tree
+in the south half.*
 
 ![Routed top, run top-route-3](doc/images/gue_top_routed.png)
 
-*Routed top (run top-route-3): the four lanes over the 70 um band, with the
-retire banks and spill RAMs at the top of the band, under the M7 power
-straps of every reservation period.*
+*Routed top (run top-route-3), drawn before the pictures hid the metal:
+the four lanes over the 70 um band, with the retire banks and spill RAMs at
+the top of the band, under the M7 power straps.*
 
 ## Targets and results
 
-The lane is signed off (`signoff run signoff/gue_lane.toml` gives SIGNOFF
-PASS, run lane-signoff-2 on commit 7e8ae91). The top is not: its figures
-come from run top-signoff-3 on commit 75e526b, and its LVS and DRC from run
-top-signoff-4 on the GDS of the commit that records it. Figures come
-from the runs that runs/runs.rst names, on the commits it gives for them.
-Sign-off figures rest on extracted parasitics, but the SRAM views are
-typical only (derated by 10%), so every timing figure that involves a
-macro is an estimate in that sense. Figures after placement or the clock
-tree rest on the tools' wire estimates.
+The design is not signed off. The lane is, in both states: `signoff run
+signoff/gue_lane.toml` gives SIGNOFF PASS (run lane-signoff-3) and so does
+`signoff/gue_lane_eco.toml` after the kit update (run lane-eco-1), both on
+commit 208d17b. The top is not signed off in the frozen state, and its kit
+update ECO has not been run. Figures come from the runs that runs/runs.rst
+names, on the commits it gives for them. Sign-off figures rest on extracted
+parasitics, but the SRAM views are typical only (derated by 10%), so every
+timing figure that involves a macro is an estimate in that sense.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps (sign-off); top -27.4 ps (sign-off, one clock-gate enable), -27.4 ps in flat timing (open) | lane-signoff-2, top-signoff-3 |
-| fab_clk 700 MHz, setup slack at SS >= 0 | +298.0 ps at global route (estimate) | top-route-2 |
-| Hold slack >= 0 at every corner | lane +7.7 ps at FF (sign-off); top -20.0 ps at FF (sign-off, one scan path), -20.0 ps in flat timing (open) | lane-signoff-2, top-signoff-3 |
-| Port budgets (ingress 470 ps, egress 590 ps, fabric 640 ps; lane 700 ps) | in the SDC against the mean clock arrival; port register skew lane 18.5 ps, top 104.0 ps against 58.8 ps (open) | lane-signoff-2, top-signoff-3 |
-| Slew, capacitance, fanout within the kit's limits | lane passes; top 57 slew misses at SS, worst 0.495 ns (open), every port buffered | lane-signoff-2, top-signoff-3 |
-| Four updates per cycle without conflicts (goal 3.99) | 4.0000 over 8,800 updates | lane-signoff-2 (bench) |
-| Self-checking bench passes, on RTL and netlists | 12 of 12 runs on RTL; 24 of 24 gate-level runs at each level | lane-signoff-2, top-signoff-3 |
-| Mutants caught (85% of all, 70% of control) | top draw 29 of 30, control 14 of 20; lane draw 27 of 30, control 14 of 20 | top-signoff-3, lane-signoff-2 |
-| Coverage, 90% of lines and branches | 100% of lines, 99.1% of branches | lane-signoff-2 |
-| Partition 1.5:1 at 52% starting utilization | 1.493:1 at 51.8% placed, 57.8% routed | `make check-targets`, lane-signoff-2 |
-| Channels between partitions at most 12 um | 9.83 um and 10.26 um | top-route-3 |
-| One third of M7 reserved for the tile network | 63 stripes, 32% to 35% of the width across the outline | top-route-3 |
-| SLVT at most 35% of cells at each level | 0.0% lane, 0.0% top (both routed) | `make vt-mix` |
-| Static IR drop 3% (0.8% lane, 2.2% top) | lane 0.799% (5.6 mV); top 1.55% VDD (10.9 mV), 1.69% VSS (11.9 mV) | lane-signoff-2, top-signoff-3 |
-| Eight scan chains per partition and at the top | lane 8 chains of 632 or 633, top 8 chains of 3,388 to 3,394 with the four lanes, both shifted through in their routed netlists from zeros, ones and a random start | `make scan-shift` (top-route-3) |
-| DRC and LVS clean | lane: no router marker, no DRC class beyond a stock block's, LVS passes; top: no router marker, LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-signoff-2, top-signoff-4 |
-| Lane about 24,000 cells, top 17,000 (estimates) | lane 16,454 at CQ_DEPTH 32, top 27,304 | lane-signoff-2, lane-synth-depth |
-| Sign-off at partition and top | lane: SIGNOFF PASS; top: not signed off, slack, clocks and electrical open (signoff/pending) | lane-signoff-2, top-signoff-3, top-signoff-4 |
-
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -27.4 ps (one clock-gate enable; open) | lane-signoff-3, lane-eco-1, top-signoff-3 |
+| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top -20.0 ps at FF (one scan path; open) | lane-signoff-3, lane-eco-1, top-signoff-3 |
+| Port register skew within 5% of the period | lane passes; top 104.0 ps against 58.8 ps (open) | lane-signoff-3, top-signoff-3 |
+| Slew, capacitance, fanout | lane passes in both states; top 57 slew misses at SS, worst 0.495 ns (open) | lane-eco-1, top-signoff-3 |
+| Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-3 (bench) |
+| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.55% VDD, 1.69% VSS | lane-signoff-3, lane-eco-1, top-signoff-3 |
+| Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-3, lane-eco-1 |
+| SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix` |
+| Zero banned cells after the kit update | lane 0 of 138,350 instances; top not run | lane-eco-1 |
+| DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-1, top-signoff-4 |
+| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-3, lane-eco-1, top-signoff-3 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification with its interface note, plan, integration notes and
-  design review table in doc/; both Murphi models pass (`make model`).
-- The full RTL of both levels (CQ_DEPTH 32), frozen at commit 070afe1, the
-  last commit that changed rtl/. A later RTL change needs a reason from a
-  report, a review or a failing test.
-- The self-checking bench: twelve runs, on RTL and on the lane's netlists;
-  the top's mutant draw (29 of 30) and coverage are in CI. Three bench
-  phases drive line patterns generated by tests/cases/replay_patterns
-  (`python3 tests/cases/replay_patterns/search_patterns.py`).
-- The lane, signed off: every check of `signoff run signoff/gue_lane.toml`
-  passes on the routed lane built by `make views LEVEL=gue_lane`.
-- The top routed clean (runs top-route-2 and top-route-3): no global-route
-  overflow and no router marker, on a band raised from 50 to 70 um so that
-  the band's nets clear the spill RAMs. Its GDS and hand-off views are
-  built by `make views LEVEL=gue_top`.
-- Every sign-off check has run on the top (top-signoff-2 on the first
-  route, top-signoff-3 and top-signoff-4 on the second). Bench, gate
-  simulation, mutants, coverage, equivalence, crossings, power, routing
-  and LVS pass there, and so does the IR drop since the second power grid
-  (1.55% on VDD and 1.69% on VSS against the top's 2.2% share).
-- The project's own checks ran on the routed top: scan shift through every
-  chain, Vt mix, flat timing and the four-state reset run; their misses are
-  listed below.
+- The lane, frozen and after the kit update: both configurations give
+  SIGNOFF PASS, the ECO changed no cell, and outline, pins and placement
+  are unchanged (runs lane-signoff-3 and lane-eco-1).
+- The kit update as a script (`eco/kit_update.py`, run-time copies under
+  build/kit_eco) with the banned cells listed in the plan, the ECO make
+  targets (`make eco-views LEVEL=...`), the banned-cell count and both ECO
+  configurations. The count and the chain trace are seen to fail on bad
+  inputs (`make own-check-faults`).
+- RTL fixes for the two worst top setup endpoints (clock-gate enable and
+  egress data select) and a `scan_out` held low outside shift, with bench
+  and equivalence passing; flat timing lists every clock gate's enable slack.
 
-Open:
+Open (signoff/pending and runs/top-route-4.rst):
 
-- The top's sign-off (run top-signoff-3, all in signoff/pending): setup
-  -27.4 ps at SS on the ingress clock gate's enable, whose clock arrives
-  about 200 ps before the registers; hold -20.0 ps at FF on one scan path
-  in the skid buffers; 57 slew misses (worst 0.495 ns); port register skew
-  104.0 ps against 58.8 ps and clock slew 109.9 ps against 60 ps on 14
-  skid-buffer pins. Flat timing reads the same setup and hold misses.
-- Repair on extracted wires works for the lane. At the top it has failed
-  twice in detailed routing: the first reroute lost a pin's access point
-  (DRT-1231), and the second, which routes such a cell's nets again,
-  stayed at 1,252 markers (top-route-3). The top therefore keeps its clean
-  route, and its repair stage only reports.
-- The floorplan check reads the chains of the routed top as broken where
-  repair put buffers into them; the scan shift simulation passes through
-  every chain. It stands in signoff/pending.
-- The four-state reset run on the routed netlists finds scan_out unknown
-  after reset (the chains end on lane 3 flip-flops without a reset); it
-  stands in signoff/pending.
-- The late kit update with its ECO.
-
+- The top is not signed off. Its best route is still top-route-3 (commit
+  75e526b): setup -27.4 ps, hold -20.0 ps, 57 slew misses, port register
+  skew 104 ps, clock slew 109.9 ps. The closure run top-route-4, with the
+  fixes above, a layer RC fitted to the extraction and repair moved off the
+  global-route wires, routed clean but read -250.1 ps of setup and -111.8 ps
+  of hold on its extracted wires; its repair was stopped unfinished.
+- The routed repair at the top, and with it the top's kit-update ECO, the
+  hand-off views of the ECO'd top and the release.
+- The band's clock tree has no design of its own yet.
 
 ## Using the repository
 
@@ -123,7 +93,8 @@ copied into the repository.
 | `make ci` | Bench, mutants and coverage through `signoff`, lane flow to placement, target check, early sign-off of both levels, four-state reset check |
 | `make gds LEVEL=gue_lane` or `LEVEL=gue_top` | Synthesis, floorplan, power grid, placement, clock tree, routing, routed repair, netlist, parasitics and GDS, one database a stage under build/ |
 | `make views LEVEL=...` | Hand-off views in build/LEVEL/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
-| `make signoff` | Both levels from scratch to their views, `signoff run` on each, and the project's own checks (hours) |
+| `make signoff` | Both levels in both states from scratch to their views, `signoff run` on the four configurations, and the project's own checks (hours) |
+| `make eco-views LEVEL=...` | The level after the kit update, with its views in build/LEVEL_eco/views |
 | `make check-targets LEVEL=...` | Floorplan and scan targets on the placed database |
 | `make vt-mix LEVEL=...` | Threshold-voltage mix of the final (or placed) database |
 | `make scan-shift LEVEL=...` | Shift simulation through every chain of the routed netlist |
