@@ -45,9 +45,15 @@ export RC_SCRIPT := $(RC_SCRIPT_$(LEVEL_SHORT))
 # Clock gates are cloned at the top only, and the lane's settings stay as
 # they were signed off.
 export CTS_GATE_SINKS := $(CTS_GATE_SINKS_$(LEVEL_SHORT))
-TOP_CTS_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(CTS_GATE_SINKS) $(PORT_SKEW_TARGET_PS) $(ROUTE_SLEW_MARGIN))
+export CTS_MACRO_CLUSTER_SIZE := $(CTS_MACRO_CLUSTER_SIZE_$(LEVEL_SHORT))
+export CTS_MACRO_CLUSTER_DIAMETER_UM := $(CTS_MACRO_CLUSTER_DIAMETER_UM_$(LEVEL_SHORT))
+TOP_CTS_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(CTS_GATE_SINKS) $(PORT_SKEW_TARGET_PS) $(ROUTE_SLEW_MARGIN) \
+  $(CTS_MACRO_CLUSTER_SIZE) $(CTS_MACRO_CLUSTER_DIAMETER_UM))
 # The top's fitted layer RC is an input of its stages; the kit's file is not.
 RC_INPUT := $(if $(filter gue_top,$(LEVEL)),flow/layer_rc.tcl)
+TOP_CTS_TCL := $(if $(filter gue_top,$(LEVEL)),flow/cts_top_pre.tcl flow/cts_top_post.tcl)
+TOP_ROUTE_TCL := $(if $(filter gue_top,$(LEVEL)),flow/route_top.tcl)
+TOP_ROUTE_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(ROUTE_LONG_NET_UM))
 export CTS_CLUSTER_SIZE := $(CTS_CLUSTER_SIZE_$(LEVEL_SHORT))
 export CTS_CLUSTER_DIAMETER_UM := $(CTS_CLUSTER_DIAMETER_UM_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM
@@ -87,7 +93,7 @@ FLOORPLAN_SETTINGS_top = $(KIT_SETTINGS) | $(TOP_LANE_CHANNEL_UM) $(TOP_BAND_UM)
 FLOORPLAN_SETTINGS = $(FLOORPLAN_SETTINGS_$(LEVEL_SHORT))
 PLACE_SETTINGS = $(KIT_SETTINGS) | $(LANE_ROUTING_LAYERS) $(TOP_ROUTING_LAYERS) $(GUE_TEST_PINS) $(TEST_PINS) $(PLACE_DENSITY) $(SCAN_SYNC_FIRST) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF_LOADS) $(PORT_BUFFER) $(MACRO_CHANNEL_MIN_UM) $(DONT_USE)
 CTS_SETTINGS = $(PLACE_SETTINGS) | $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)$(TOP_CTS_SETTINGS)
-ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS) | $(ROUTE_ALLOW_CONGESTION) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_SLEW_MARGIN)
+ROUTE_SETTINGS = $(CTS_SETTINGS) | $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_END_ITERATION) $(FILL_CELLS) | $(ROUTE_ALLOW_CONGESTION) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_SLEW_MARGIN)$(TOP_ROUTE_SETTINGS)
 COMMON_TCL = flow/kit.tcl
 
 synth: kit
@@ -112,7 +118,7 @@ place: pdn
 
 cts: place
 	@$(STAGE) 5_cts $(LEVEL_DIR)/5_cts.odb \
-	  "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts.tcl flow/checks.tcl flow/scan.tcl $(COMMON_TCL) $(RC_INPUT)" \
+	  "$(LEVEL_DIR)/4_place.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts.tcl flow/checks.tcl flow/scan.tcl $(COMMON_TCL) $(RC_INPUT) $(TOP_CTS_TCL)" \
 	  "$(CTS_SETTINGS)" $(OPENROAD) flow/cts.tcl
 	@$(STAGE) 5_cts_repair $(LEVEL_DIR)/5_cts_repair.odb \
 	  "$(LEVEL_DIR)/5_cts.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/cts_repair.tcl $(if $(filter gue_top,$(LEVEL)),flow/cts_top.tcl) flow/checks.tcl flow/report.tcl $(COMMON_TCL) $(RC_INPUT)" \
@@ -120,7 +126,7 @@ cts: place
 
 route: cts
 	@$(STAGE) 6_route $(LEVEL_DIR)/6_final.odb \
-	  "$(LEVEL_DIR)/5_cts_repair.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/route.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL) $(RC_INPUT)" \
+	  "$(LEVEL_DIR)/5_cts_repair.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/route.tcl flow/checks.tcl flow/report.tcl $(COMMON_TCL) $(RC_INPUT) $(TOP_ROUTE_TCL)" \
 	  "$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl
 
 # Slew and hold once more on the extracted wires, and only the nets that

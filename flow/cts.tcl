@@ -154,12 +154,21 @@ if {$::env(CTS_GATE_SINKS) ne "" && $::env(CTS_GATE_SINKS) > 0} {
   detailed_placement
 }
 
+if {$level eq "gue_top"} {
+  source $::env(FLOW_DIR)/cts_top_pre.tcl
+}
+
 # CLOCK TREE
 # Buffers and the root come from LVT. SRAMs and clock gates go on the tree
 # builder's macro tree.
+set macro_clusters {}
+if {$::env(CTS_MACRO_CLUSTER_SIZE) ne ""} {
+  set macro_clusters [list -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER_UM)]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -repair_clock_nets {*}$macro_clusters
 
 # Lane tree: a buffer beside each lane clock pin, one amid each row's two
 # leaves, and a root between the rows. A root that drove the four leaves
@@ -215,6 +224,10 @@ if {[llength $lane_clock_pins] > 0} {
   }
   $root setLocation $centre_x [expr {$y_sum / $index}]
   $root setPlacementStatus PLACED
+}
+
+if {$level eq "gue_top"} {
+  source $::env(FLOW_DIR)/cts_top_post.tcl
 }
 
 # SCAN CHAINS BY LEAF

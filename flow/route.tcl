@@ -49,6 +49,10 @@ if {$::env(ROUTE_REPAIR)} {
   global_route -end_incremental
 }
 
+if {$level eq "gue_top"} {
+  source $::env(FLOW_DIR)/route_top.tcl
+}
+
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

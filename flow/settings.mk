@@ -88,6 +88,13 @@ CTS_CLUSTER_SIZE_lane = 20
 CTS_CLUSTER_SIZE_top = 12
 CTS_CLUSTER_DIAMETER_UM_lane = 40
 CTS_CLUSTER_DIAMETER_UM_top = 25
+# The tree builder puts the clock gates and SRAMs on a tree of their own and
+# by default clusters them in fours over up to 231 um. The top keeps each
+# cluster within 25 um, as on its register tree.
+CTS_MACRO_CLUSTER_SIZE_lane =
+CTS_MACRO_CLUSTER_SIZE_top = 4
+CTS_MACRO_CLUSTER_DIAMETER_UM_lane =
+CTS_MACRO_CLUSTER_DIAMETER_UM_top = 25
 # Registers behind one clock gate, at most, before the gate is cloned. At 24
 # the top had 198 clones of 85 gates, which the tree builder clocked up to
 # 120 ps before their neighbours, and hold repair ran out of buffers (8,155
@@ -112,11 +119,11 @@ ROUTE_CONGESTION_ITERATIONS_lane = 50
 ROUTE_CONGESTION_ITERATIONS_top = 50
 ROUTE_REPAIR_lane = 1
 # At the top every repeater that repair puts in on global-route wires first
-# reroutes its net over the whole grid, about 5 s each: on the fitted RC
-# that was 250 cells in 18 minutes with most of the nets still to go. The
-# top repairs after its clock tree on placement wires, and on the extracted
-# wires after detailed routing.
+# reroutes its net, about 5 s a cell, so the top repairs on the global
+# route's parasitics read back as fixed figures (route_top.tcl).
 ROUTE_REPAIR_top = 0
+# Nets whose guides run longer than this are listed after global route.
+export ROUTE_LONG_NET_UM = 150
 # Percent of the Liberty slew limit kept free on global-route wires. At the
 # top, 15 left 142 pins over the limit once extracted, on the kit's layer
 # RC. On the fitted RC the estimate reads close to the extraction, and 30
