@@ -48,12 +48,12 @@ export CTS_GATE_SINKS := $(CTS_GATE_SINKS_$(LEVEL_SHORT))
 export CTS_MACRO_CLUSTER_SIZE := $(CTS_MACRO_CLUSTER_SIZE_$(LEVEL_SHORT))
 export CTS_MACRO_CLUSTER_DIAMETER_UM := $(CTS_MACRO_CLUSTER_DIAMETER_UM_$(LEVEL_SHORT))
 TOP_CTS_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(CTS_GATE_SINKS) $(PORT_SKEW_TARGET_PS) $(ROUTE_SLEW_MARGIN) \
-  $(CTS_MACRO_CLUSTER_SIZE) $(CTS_MACRO_CLUSTER_DIAMETER_UM))
+  $(CTS_MACRO_CLUSTER_SIZE) $(CTS_MACRO_CLUSTER_DIAMETER_UM) $(CHANNEL_BUFFER))
 # The top's fitted layer RC is an input of its stages; the kit's file is not.
 RC_INPUT := $(if $(filter gue_top,$(LEVEL)),flow/layer_rc.tcl)
-TOP_CTS_TCL := $(if $(filter gue_top,$(LEVEL)),flow/cts_top_pre.tcl flow/cts_top_post.tcl)
+TOP_CTS_TCL := $(if $(filter gue_top,$(LEVEL)),flow/cts_top_pre.tcl)
 TOP_ROUTE_TCL := $(if $(filter gue_top,$(LEVEL)),flow/route_top.tcl)
-TOP_ROUTE_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(ROUTE_LONG_NET_UM))
+TOP_ROUTE_SETTINGS := $(if $(filter gue_top,$(LEVEL)), | $(ROUTE_LONG_NET_UM) $(ROUTE_REPAIR_PASSES))
 export CTS_CLUSTER_SIZE := $(CTS_CLUSTER_SIZE_$(LEVEL_SHORT))
 export CTS_CLUSTER_DIAMETER_UM := $(CTS_CLUSTER_DIAMETER_UM_$(LEVEL_SHORT))
 export RTL_DIRS BLACK_BOXES MACRO_CHANNEL_MIN_UM

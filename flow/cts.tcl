@@ -226,10 +226,6 @@ if {[llength $lane_clock_pins] > 0} {
   $root setPlacementStatus PLACED
 }
 
-if {$level eq "gue_top"} {
-  source $::env(FLOW_DIR)/cts_top_post.tcl
-}
-
 # SCAN CHAINS BY LEAF
 scan_restitch $level 8 $::env(SCAN_SYNC_FIRST)
 

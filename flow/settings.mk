@@ -95,6 +95,9 @@ CTS_MACRO_CLUSTER_SIZE_lane =
 CTS_MACRO_CLUSTER_SIZE_top = 4
 CTS_MACRO_CLUSTER_DIAMETER_UM_lane =
 CTS_MACRO_CLUSTER_DIAMETER_UM_top = 25
+# Repeaters at both ends of the channel between the south lanes, on each net
+# between a north lane and the band.
+export CHANNEL_BUFFER = BUFx6f_ASAP7_75t_L
 # Registers behind one clock gate, at most, before the gate is cloned. At 24
 # the top had 198 clones of 85 gates, which the tree builder clocked up to
 # 120 ps before their neighbours, and hold repair ran out of buffers (8,155
@@ -122,6 +125,8 @@ ROUTE_REPAIR_lane = 1
 # reroutes its net, about 5 s a cell, so the top repairs on the global
 # route's parasitics read back as fixed figures (route_top.tcl).
 ROUTE_REPAIR_top = 0
+# Rounds of that repair, each followed by the reroute of the nets it changed.
+export ROUTE_REPAIR_PASSES = 2
 # Nets whose guides run longer than this are listed after global route.
 export ROUTE_LONG_NET_UM = 150
 # Percent of the Liberty slew limit kept free on global-route wires. At the
