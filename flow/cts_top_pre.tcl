@@ -17,6 +17,41 @@ set upper_y [expr {([$west yMax] + [$north yMin]) / 2}]
 set lower_y [expr {[$west yMin] - 2 * $dbu}]
 set master [[ord::get_db] findMaster $::env(CHANNEL_BUFFER)]
 
+# The placement's own repeaters on these nets stand on the straight line
+# and would send the signal back across the band from the channel, so they
+# are taken out first. Repair puts new ones in after the clock tree.
+proc repeater_chain {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match port_buffer* $name]} {
+      continue
+    }
+    if {$direction eq "down" && [$iterm isInputSignal]} {
+      lappend found $name {*}[repeater_chain [[$inst findITerm Y] getNet] down]
+    } elseif {$direction eq "up" && [$iterm isOutputSignal]} {
+      lappend found $name {*}[repeater_chain [[$inst findITerm A] getNet] up]
+    }
+  }
+  return $found
+}
+set repeaters {}
+foreach lane {u_lane2 u_lane3} {
+  foreach iterm [[$block findInst $lane] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend repeaters {*}[repeater_chain $net [expr {[$iterm isOutputSignal] ? "down" : "up"}]]
+  }
+}
+set repeaters [lsort -unique $repeaters]
+if {[llength $repeaters] > 0} {
+  remove_buffers {*}[lmap name $repeaters {get_cells $name}]
+}
+puts "cts: [llength $repeaters] placement repeaters taken off the north lanes' nets"
+
 proc terminal_y {iterm} {
   set box [$iterm getBBox]
   return [expr {([$box yMin] + [$box yMax]) / 2}]
