@@ -699,6 +699,15 @@ lanes, since the buses found room on M5 and M6 in the channels. The power
 grid therefore now fills the free two thirds of every period with a VDD and
 VSS strap, and top signals route on M1 to M6 (see below).
 
+With M7 taken, a net between a north lane and the band runs along the
+horizontal channel and down the vertical one, while the placement estimate
+draws it straight across the south lane. Global route read one such net
+(``chg_index[3]`` of ``u_lane2``) at 1 ns of wire delay where placement had
+seen 70 ps. Before the clock tree is built, the flow therefore puts a
+``BUFx6f`` repeater at each end of the vertical channel on every net that
+crosses the south lanes' row (219 nets), so that each segment lies along
+its route and repair sees its real length.
+
 Power grid and IR drop
 ----------------------
 
