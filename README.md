@@ -20,36 +20,42 @@ and the top, estimate).
 hidden: the five register files along the north edge, logic and clock tree
 in the south half.*
 
-![Routed top, run top-route-3](doc/images/gue_top_routed.png)
+![Top after global route, run top-route-7](doc/images/gue_top_global_route.png)
 
-*Routed top (run top-route-3), drawn before the pictures hid the metal:
-the four lanes over the 70 um band, with the retire banks and spill RAMs at
-the top of the band, under the M7 power straps.*
+*Top after global route and its repair (run top-route-7), placement
+density with the metal hidden, drawn by flow/image.tcl from
+5_global_route.odb: the four lanes over the 70 um band with the retire
+banks and spill RAMs, and the channel repeaters of the north lanes' nets
+in the two channels. The routed top of this run was not finished when
+these figures were written.*
 
 ## Targets and results
 
 The design is not signed off. The lane is, in both states: `signoff run
-signoff/gue_lane.toml` gives SIGNOFF PASS (run lane-signoff-3) and so does
-`signoff/gue_lane_eco.toml` after the kit update (run lane-eco-1), both on
-commit 208d17b. The top is not signed off in the frozen state, and its kit
-update ECO has not been run. Figures come from the runs that runs/runs.rst
-names, on the commits it gives for them. Sign-off figures rest on extracted
+signoff/gue_lane.toml` gives SIGNOFF PASS and so does
+`signoff/gue_lane_eco.toml` after the kit update, on the lane rebuilt from
+an empty build folder at commit ee812bc (runs lane-signoff-4 and lane-eco-2,
+the same figures as lane-signoff-3 and lane-eco-1 on commit 208d17b). The
+top is not signed off in either state. Its best routed and signed-off run
+is still top-route-3 (commit 75e526b); its best run at global route is
+top-route-7 (commit 0dc1a15). Figures come from the runs that runs/runs.rst
+names, on the commits it gives. Sign-off figures rest on extracted
 parasitics, but the SRAM views are typical only (derated by 10%), so every
 timing figure that involves a macro is an estimate in that sense.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -27.4 ps (one clock-gate enable; open) | lane-signoff-3, lane-eco-1, top-signoff-3 |
-| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top -20.0 ps at FF (one scan path; open) | lane-signoff-3, lane-eco-1, top-signoff-3 |
-| Port register skew within 5% of the period | lane passes; top 104.0 ps against 58.8 ps (open) | lane-signoff-3, top-signoff-3 |
-| Slew, capacitance, fanout | lane passes in both states; top 57 slew misses at SS, worst 0.495 ns (open) | lane-eco-1, top-signoff-3 |
-| Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-3 (bench) |
-| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.55% VDD, 1.69% VSS | lane-signoff-3, lane-eco-1, top-signoff-3 |
-| Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-3, lane-eco-1 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -27.4 ps signed off (top-route-3), -63.9 ps at global route (top-route-7; open) | lane-signoff-4, lane-eco-2, top-signoff-3, top-route-7 |
+| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top -20.0 ps at FF signed off, -32.4 ps at global route (open) | lane-signoff-4, lane-eco-2, top-signoff-3, top-route-7 |
+| Port register skew within 5% of the period | lane passes; top 104.0 ps against 58.8 ps (open) | lane-signoff-4, top-signoff-3 |
+| Slew, capacitance, fanout | lane passes in both states; top 57 slew misses at SS, worst 0.495 ns (open) | lane-eco-2, top-signoff-3 |
+| Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-4 (bench) |
+| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.55% VDD, 1.69% VSS | lane-signoff-4, lane-eco-2, top-signoff-3 |
+| Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
 | SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix` |
-| Zero banned cells after the kit update | lane 0 of 138,350 instances; top not run | lane-eco-1 |
-| DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-1, top-signoff-4 |
-| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-3, lane-eco-1, top-signoff-3 |
+| Zero banned cells after the kit update | lane 0; top not run | lane-eco-2 |
+| DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-2, top-signoff-4 |
+| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-4, lane-eco-2, top-signoff-3 |
 
 ## What is closed and what is open
 
@@ -57,27 +63,31 @@ Closed:
 
 - The lane, frozen and after the kit update: both configurations give
   SIGNOFF PASS, the ECO changed no cell, and outline, pins and placement
-  are unchanged (runs lane-signoff-3 and lane-eco-1).
+  are unchanged (runs lane-signoff-4 and lane-eco-2).
 - The kit update as a script (`eco/kit_update.py`, run-time copies under
   build/kit_eco) with the banned cells listed in the plan, the ECO make
   targets (`make eco-views LEVEL=...`), the banned-cell count and both ECO
   configurations. The count and the chain trace are seen to fail on bad
   inputs (`make own-check-faults`).
-- RTL fixes for the two worst top setup endpoints (clock-gate enable and
-  egress data select) and a `scan_out` held low outside shift, with bench
-  and equivalence passing; flat timing lists every clock gate's enable slack.
+- RTL fixes for two top setup endpoints (clock-gate enable and egress data
+  select) and a `scan_out` held low outside shift; the four-state reset
+  check passes on the RTL.
+- The top's global-route estimate: the north lanes' nets get repeaters at
+  both ends of the vertical channel, and repair runs on the global route's
+  parasitics read back as fixed figures. Setup at global route went from
+  -281.9 ps (top-route-5) to -63.9 ps (top-route-7).
 
-Open (signoff/pending and runs/top-route-4.rst):
+Open (signoff/pending and runs/top-route-7.rst):
 
-- The top is not signed off. Its best route is still top-route-3 (commit
-  75e526b): setup -27.4 ps, hold -20.0 ps, 57 slew misses, port register
-  skew 104 ps, clock slew 109.9 ps. The closure run top-route-4, with the
-  fixes above, a layer RC fitted to the extraction and repair moved off the
-  global-route wires, routed clean but read -250.1 ps of setup and -111.8 ps
-  of hold on its extracted wires; its repair was stopped unfinished.
+- The top is not signed off. Its best routed run is still top-route-3
+  (commit 75e526b): setup -27.4 ps, hold -20.0 ps, 57 slew misses, port
+  register skew 104 ps, clock slew 109.9 ps. top-route-7 was in detailed
+  routing when these figures were written.
+- Clock-gate enables: the ingress buffer's gates miss by up to 63.9 ps at
+  global route, since they see about 100 ps less insertion than the
+  registers that launch into them.
 - The routed repair at the top, and with it the top's kit-update ECO, the
   hand-off views of the ECO'd top and the release.
-- The band's clock tree has no design of its own yet.
 
 ## Using the repository
 
