@@ -29,3 +29,62 @@ the decoded beat -57.0 ps), the port register ``ing_ready_q`` (-50.5 ps)
 and a skid buffer's entry gate (-48.0 ps): the clock-gate enables of the
 first class, whose gates see about 100 ps less insertion than the
 registers that launch into them (362.6 against 462.4 ps on the worst).
+
+Detailed route and sign-off
+---------------------------
+
+The route stage took 96 minutes, most of it in detailed routing, which
+ended with no marker (16,601 after the first pass, 2,566, 1,806, then
+down to 7 and 0). On the flow's
+extraction the routed top read::
+
+  repair: 85 slew and capacitance violations, setup WNS -34.4 ps, hold WNS -2.4 ps on the extracted wires
+
+against -76.5 ps, -20.0 ps and 57 slew misses on ``top-route-3``. The
+routed repair put in 174 new or resized cells and rerouted 341 nets; its
+incremental route stood at 1,460 markers after the first pass and 633
+after the third, about 12 minutes a pass, and had not ended when this
+record was written. The sign-off below is therefore on the route before
+repair: the same run's database with ``ROUTED_REPAIR_top=0`` on make's
+command line, so that the repair stage only writes the routed database on
+(run ``top-signoff-5``).
+
+``signoff run signoff/gue_top.toml``::
+
+  OPEN  electrical   fail slew/func/SS: 85 pins over; worst _32331_/B 0.4803 ns (at most 0.32)
+  OPEN  slack        fail setup/func/SS: -0.0755 ns, egr_ready to ing_ready_q$_SDFF_PN0_/D; 9 of 15013 endpoints miss
+                     fail hold/func/FF: -0.002375 ns, g_skid[3].u_skid.entry[426]$_DFF_P_/QN to g_skid[3].u_skid.entry[208]$_DFF_P_/SI
+  OPEN  clocks       fail slew/func/TT: 197.33 ps (at most 60), g_skid[3].u_skid.entry[379]$_DFF_P_/CLK; 80 of 6902 pins over
+
+Port register skew now passes. Every setup miss starts at the ``egr_ready``
+port (budget 470 ps after the clock's mean arrival) and ends at
+``ing_ready_q`` or at the ingress buffer's clock-gate enables, whose clock
+comes about 100 ps before the registers'. Placement, grid, routing, LVS,
+IR, power, equivalence and the gate-level bench pass.
+
+The project's own checks on this database: check-targets on the routed top
+passes (eight chains of 860 to 862 flops), the Vt mix is 0.0% SLVT, the
+four-state reset run on the routed netlists passes, and the scan shift
+simulation passes through every chain of the routed hierarchy once the
+chain trace follows the ``scan_en`` gate on ``scan_out`` (it stopped at
+``lane_scan_out[24]`` before, after 3,388 flops). Flat timing reads::
+
+  flat-timing: func SS setup WNS -89.2 ps TNS -493.1 ps, hold WNS 27.5 ps TNS 0.0 ps
+  flat-timing: 568 clock gates, enable slack at SS from -77.4 to 839.6 ps
+  flat-timing: func FF setup WNS 215.0 ps TNS 0.0 ps, hold WNS -4.3 ps TNS -24.5 ps
+  flat-timing: shift SS PASS, shift FF PASS
+
+================================= ================= =================
+Sign-off figure                   top-signoff-3     top-signoff-5
+================================= ================= =================
+Setup WNS at SS                   -27.4 ps          -75.5 ps
+Hold WNS at FF                    -20.0 ps          -2.4 ps
+Slew misses at SS                 57                85
+Clock slew at TT (pins over)      109.9 ps (14)     197.3 ps (80)
+Port register skew                104.0 ps (fails)  passes
+================================= ================= =================
+
+The clock slew misses sit on the skid buffers' gated registers, the hold
+misses on scan paths between skid entries, and the slew misses on nets
+that the routed repair was mending; none of these was checked on the
+repaired database.

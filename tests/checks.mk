@@ -36,6 +36,7 @@ scan-shift:
 FAULT_DIR ?= $(BUILD_DIR)/own_check_faults
 FAULT_TOP_DB ?= $(BUILD_DIR)/gue_top/6_final.odb
 FAULT_LANE_DB ?= $(BUILD_DIR)/gue_lane/final.odb
+FAULT_TOP_NETLIST ?= $(BUILD_DIR)/gue_top/6_final.v
 
 own-check-faults: kit-eco
 	@mkdir -p $(FAULT_DIR)
@@ -51,6 +52,10 @@ own-check-faults: kit-eco
 	    openroad -no_init -no_splash -threads 2 -exit scripts/count_banned.tcl > $(FAULT_DIR)/count_banned.log 2>&1; then \
 	  echo "own-check-faults: FAIL, the banned-cell count passed a planted cell"; exit 1; fi
 	@grep "^banned-cells: FAIL" $(FAULT_DIR)/count_banned.log
-	@echo "own-check-faults: PASS, both checks fail on their bad inputs"
+	@python3 tests/cases/ungate_scan_out.py $(FAULT_TOP_NETLIST) $(FAULT_DIR)/ungated.v
+	@if python3 tests/scan_shift/trace_chains.py gue_top $(FAULT_DIR)/ungated.v $(LANE_NETLIST) > $(FAULT_DIR)/trace_chains.log 2>&1; then \
+	  echo "own-check-faults: FAIL, the chain trace passed a scan_out gate without its enable"; exit 1; fi
+	@grep "breaks at" $(FAULT_DIR)/trace_chains.log
+	@echo "own-check-faults: PASS, the three checks fail on their bad inputs"
 
 .PHONY: own-check-faults

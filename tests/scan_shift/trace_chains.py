@@ -177,6 +177,23 @@ class Graph:
                     self.loads.setdefault(net, []).append((name, master, pin_bit))
                     self.pin_nets[(name, pin_bit)] = net
 
+    def from_port(self, net, port):
+        """Whether net is driven from port through buffers alone."""
+        if not hasattr(self, "buffer_drivers"):
+            self.buffer_drivers = {}
+            for (instance, pin), pin_net in self.pin_nets.items():
+                master = self.module.instances[instance][0]
+                if pin == "Y" and re.match(r"(BUF|HB)", master):
+                    self.buffer_drivers[pin_net] = instance
+        drivers = self.buffer_drivers
+        for _ in range(16):
+            if net == self.find(port):
+                return True
+            if net not in drivers:
+                return False
+            net = self.pin_net(drivers[net], "A")
+        return False
+
     def find(self, net):
         while net in self.parent and self.parent[net] != net:
             net = self.parent[net]
@@ -217,6 +234,12 @@ def step(graph, net, lane_module, outputs):
                 pending.append((graph.pin_net(instance, "Y"), inversions))
             elif master.startswith("INV") and pin == "A":
                 pending.append((graph.pin_net(instance, "Y"), inversions + 1))
+            elif master.startswith("AND2") and pin in ("A", "B"):
+                # The last chain reaches scan_out through an AND with
+                # scan_en, which holds the port low outside shift.
+                other = graph.pin_net(instance, "B" if pin == "A" else "A")
+                if graph.from_port(other, "scan_en"):
+                    pending.append((graph.pin_net(instance, "Y"), inversions))
     return found
 
 

@@ -20,14 +20,12 @@ and the top, estimate).
 hidden: the five register files along the north edge, logic and clock tree
 in the south half.*
 
-![Top after global route, run top-route-7](doc/images/gue_top_global_route.png)
+![Routed top, run top-route-7](doc/images/gue_top_routed.png)
 
-*Top after global route and its repair (run top-route-7), placement
-density with the metal hidden, drawn by flow/image.tcl from
-5_global_route.odb: the four lanes over the 70 um band with the retire
-banks and spill RAMs, and the channel repeaters of the north lanes' nets
-in the two channels. The routed top of this run was not finished when
-these figures were written.*
+*Routed top (run top-route-7, before its routed repair), placement density
+with the metal hidden: the four lanes over the 70 um band with the retire
+banks and spill RAMs, and the north lanes' channel repeaters in the two
+channels.*
 
 ## Targets and results
 
@@ -36,26 +34,28 @@ signoff/gue_lane.toml` gives SIGNOFF PASS and so does
 `signoff/gue_lane_eco.toml` after the kit update, on the lane rebuilt from
 an empty build folder at commit ee812bc (runs lane-signoff-4 and lane-eco-2,
 the same figures as lane-signoff-3 and lane-eco-1 on commit 208d17b). The
-top is not signed off in either state. Its best routed and signed-off run
-is still top-route-3 (commit 75e526b); its best run at global route is
-top-route-7 (commit 0dc1a15). Figures come from the runs that runs/runs.rst
-names, on the commits it gives. Sign-off figures rest on extracted
-parasitics, but the SRAM views are typical only (derated by 10%), so every
-timing figure that involves a macro is an estimate in that sense.
+top is not signed off in either state. Its latest sign-off run is
+top-signoff-5, on the route of top-route-7 (commit 0dc1a15) before its
+routed repair; the best setup figure is still top-signoff-3's (commit
+75e526b). Figures come from the runs that runs/runs.rst names, on the
+commits it gives. Sign-off figures rest on extracted parasitics, but the
+SRAM views are typical only (derated by 10%), so every timing figure that
+involves a macro is an estimate in that sense.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -27.4 ps signed off (top-route-3), -63.9 ps at global route (top-route-7; open) | lane-signoff-4, lane-eco-2, top-signoff-3, top-route-7 |
-| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top -20.0 ps at FF signed off, -32.4 ps at global route (open) | lane-signoff-4, lane-eco-2, top-signoff-3, top-route-7 |
-| Port register skew within 5% of the period | lane passes; top 104.0 ps against 58.8 ps (open) | lane-signoff-4, top-signoff-3 |
-| Slew, capacitance, fanout | lane passes in both states; top 57 slew misses at SS, worst 0.495 ns (open) | lane-eco-2, top-signoff-3 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -75.5 ps (9 endpoints from `egr_ready`; open), best -27.4 ps | lane-signoff-4, lane-eco-2, top-signoff-5, top-signoff-3 |
+| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top -2.4 ps at FF (2 scan paths; open) | lane-signoff-4, lane-eco-2, top-signoff-5 |
+| Port register skew within 5% of the period | lane and top pass | lane-signoff-4, top-signoff-5 |
+| Clock slew at most 60 ps | lane passes; top 197.3 ps at TT on 80 gated skid-buffer pins (open) | lane-signoff-4, top-signoff-5 |
+| Slew, capacitance, fanout | lane passes in both states; top 85 slew misses at SS, worst 0.480 ns (open) | lane-eco-2, top-signoff-5 |
 | Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-4 (bench) |
-| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.55% VDD, 1.69% VSS | lane-signoff-4, lane-eco-2, top-signoff-3 |
+| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.26% VDD, 1.26% VSS | lane-signoff-4, lane-eco-2, top-signoff-5 |
 | Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
-| SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix` |
+| SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-route-7 |
 | Zero banned cells after the kit update | lane 0; top not run | lane-eco-2 |
-| DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-2, top-signoff-4 |
-| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-4, lane-eco-2, top-signoff-3 |
+| DRC and LVS clean | lane passes in both states; top LVS passes, DRC as in top-signoff-4 | lane-eco-2, top-signoff-5, top-signoff-4 |
+| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-4, lane-eco-2, top-signoff-5 |
 
 ## What is closed and what is open
 
@@ -67,27 +67,32 @@ Closed:
 - The kit update as a script (`eco/kit_update.py`, run-time copies under
   build/kit_eco) with the banned cells listed in the plan, the ECO make
   targets (`make eco-views LEVEL=...`), the banned-cell count and both ECO
-  configurations. The count and the chain trace are seen to fail on bad
-  inputs (`make own-check-faults`).
+  configurations. The count, the chain trace of check-targets and that of
+  the scan shift simulation are seen to fail on bad inputs
+  (`make own-check-faults`).
 - RTL fixes for two top setup endpoints (clock-gate enable and egress data
-  select) and a `scan_out` held low outside shift; the four-state reset
-  check passes on the RTL.
-- The top's global-route estimate: the north lanes' nets get repeaters at
-  both ends of the vertical channel, and repair runs on the global route's
-  parasitics read back as fixed figures. Setup at global route went from
-  -281.9 ps (top-route-5) to -63.9 ps (top-route-7).
+  select) and a `scan_out` held low outside shift. On the routed top of
+  top-route-7 the four-state reset run, the scan shift simulation through
+  every chain, check-targets and the Vt mix pass.
+- The north lanes' nets: their placement repeaters are replaced by one at
+  each end of the vertical channel, and the top repairs on its global
+  route's parasitics read back as fixed figures. Setup at global route went
+  from -281.9 ps (top-route-5) to -63.9 ps (top-route-7), and port
+  register skew now passes.
 
 Open (signoff/pending and runs/top-route-7.rst):
 
-- The top is not signed off. Its best routed run is still top-route-3
-  (commit 75e526b): setup -27.4 ps, hold -20.0 ps, 57 slew misses, port
-  register skew 104 ps, clock slew 109.9 ps. top-route-7 was in detailed
-  routing when these figures were written.
-- Clock-gate enables: the ingress buffer's gates miss by up to 63.9 ps at
-  global route, since they see about 100 ps less insertion than the
-  registers that launch into them.
-- The routed repair at the top, and with it the top's kit-update ECO, the
-  hand-off views of the ECO'd top and the release.
+- The top is not signed off: setup -75.5 ps at the `egr_ready` paths into
+  the ingress buffer's clock gates and `ing_ready_q`, hold -2.4 ps, 85 slew
+  misses and clock slew of 197.3 ps on the skid buffers' gated registers
+  (top-signoff-5). The gates see about 100 ps less insertion than the
+  registers, and the band's gated tree has no design of its own yet.
+- The routed repair at the top: its incremental route had 633 markers
+  after three passes at about 12 minutes each and had not ended. With it
+  the top's kit-update ECO, the hand-off views of the ECO'd top and the
+  release are not done.
+- Flat timing fails at SS (-89.2 ps, the same paths) and at FF (hold
+  -4.3 ps).
 
 ## Using the repository
 
