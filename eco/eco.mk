@@ -12,8 +12,11 @@ ECO_RC_SCRIPT_gue_lane := $(ECO_KIT_DIR)/asap7_setRC.tcl
 ECO_RC_SCRIPT_gue_top := $(ECO_KIT_DIR)/flow_layer_rc.tcl
 ECO_RULES := $(ECO_KIT_DIR)/rcx_patterns.rules
 ECO_VIEWS = $(if $(filter gue_top,$(LEVEL)),$(ECO_LANE_DIR)/gue_lane.lef $(ECO_LANE_DIR)/gue_lane_SS.lib $(ECO_LANE_DIR)/gue_lane_FF.lib)
+# ECO_ROUTED_REPAIR=0 re-extracts and re-times the routed level without
+# repairing it, for a level whose incremental route does not converge.
+ECO_ROUTED_REPAIR ?= 1
 ECO_ENV = env KIT_DIR=$(ECO_KIT_DIR) LEVEL_DIR=$(ECO_DIR) LANE_DIR=$(ECO_LANE_DIR) \
-  RC_SCRIPT=$(ECO_RC_SCRIPT_$(LEVEL)) RCX_RULES=$(ECO_RULES) ROUTED_REPAIR=1
+  RC_SCRIPT=$(ECO_RC_SCRIPT_$(LEVEL)) RCX_RULES=$(ECO_RULES) ROUTED_REPAIR=$(ECO_ROUTED_REPAIR)
 ECO_INPUTS = $(ECO_KIT_DIR)/banned_cells.list $(ECO_RULES) $(ECO_RC_SCRIPT_$(LEVEL)) $(ECO_VIEWS)
 
 kit-eco:
@@ -26,7 +29,7 @@ eco: kit-eco repair $(if $(filter gue_top,$(LEVEL)),lane-eco-views)
 	  cp $(LEVEL_DIR)/6_repaired.odb $(ECO_DIR)/6_final.odb
 	@$(STAGE) eco_repair $(ECO_DIR)/6_repaired.odb \
 	  "$(ECO_DIR)/6_final.odb $(SDC_FILE) $(ECO_INPUTS) flow/extract.tcl flow/routed_repair.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(ROUTED_REPAIR_ITERATIONS)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(ROUTED_REPAIR_ITERATIONS)$(if $(filter 0,$(ECO_ROUTED_REPAIR)), no repair)" \
 	  $(ECO_ENV) sh -c "EXTRACT_DB=$(ECO_DIR)/6_final.odb EXTRACT_SPEF=$(ECO_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl"
 	@$(STAGE) eco_finish $(ECO_DIR)/6_final.spef \
