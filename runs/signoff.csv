@@ -38,16 +38,16 @@ gue_top,bench_spill_recovery_cycles,240
 gue_top,bench_updates_per_cycle,4
 gue_top,bench_workload_end_ns,5586.6
 gue_top,bench_workload_start_ns,3000.6
-gue_top,cell_area_um2,5341.76
+gue_top,cell_area_um2,5445.02
 gue_top,core_area_um2,56471.8
 gue_top,die_area_um2,56935.4
 gue_top,excepted_endpoints,2816
 gue_top,exceptions,28
-gue_top,hold_slack_ns,-0.019954
+gue_top,hold_slack_ns,-0.002375
 gue_top,max_delays_ns,1.176
 gue_top,period_ns,1.176
-gue_top,power_mw,184.178
-gue_top,setup_slack_ns,-0.027373
-gue_top,synth_cells,27294
-gue_top,timed_endpoints,30554
-gue_top,wire_length_um,426267
+gue_top,power_mw,40.0776
+gue_top,setup_slack_ns,-0.0755
+gue_top,synth_cells,27224
+gue_top,timed_endpoints,30576
+gue_top,wire_length_um,426311

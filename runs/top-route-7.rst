@@ -56,7 +56,11 @@ command line, so that the repair stage only writes the routed database on
                      fail hold/func/FF: -0.002375 ns, g_skid[3].u_skid.entry[426]$_DFF_P_/QN to g_skid[3].u_skid.entry[208]$_DFF_P_/SI
   OPEN  clocks       fail slew/func/TT: 197.33 ps (at most 60), g_skid[3].u_skid.entry[379]$_DFF_P_/CLK; 80 of 6902 pins over
 
-Port register skew now passes. Every setup miss starts at the ``egr_ready``
+The run ended ``SIGNOFF FAIL gue_top (not signed off): 24 passed; failed:
+levels; open: slack, clocks, electrical``. The ``levels`` item failed only
+because the lane's own sign-off runs lay in another build folder; with
+them copied in, ``signoff run --only levels`` passed. DRC passed on 120 of
+the 600 windows. Port register skew now passes. Every setup miss starts at the ``egr_ready``
 port (budget 470 ps after the clock's mean arrival) and ends at
 ``ing_ready_q`` or at the ingress buffer's clock-gate enables, whose clock
 comes about 100 ps before the registers'. Placement, grid, routing, LVS,

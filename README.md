@@ -54,7 +54,7 @@ involves a macro is an estimate in that sense.
 | Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
 | SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-route-7 |
 | Zero banned cells after the kit update | lane 0; top not run | lane-eco-2 |
-| DRC and LVS clean | lane passes in both states; top LVS passes, DRC as in top-signoff-4 | lane-eco-2, top-signoff-5, top-signoff-4 |
+| DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-2, top-signoff-5 |
 | Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-4, lane-eco-2, top-signoff-5 |
 
 ## What is closed and what is open
