@@ -41,6 +41,7 @@ top-route-5          gue_top    glob. rte  -281.9   --        -50.2      0      
 top-route-6          gue_top    glob. rte  -128.5   -5,622.6  -21.4      0      not run           f8ea77d
 top-route-7          gue_top    routing    -34.4    --        -2.4       0      0 (router)        0dc1a15
 top-signoff-5        gue_top    sign-off   -75.5    --        -2.4       0      not judged        0dc1a15
+top-eco-1            gue_top    ECO        -95.0    --        -4.4       0      not judged        fe7c31b
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -83,7 +84,7 @@ also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *top-route-2*, *top-signoff-1*, *top-signoff-2*, *top-route-3*,
 *top-signoff-3*, *top-signoff-4*, *lane-signoff-3*, *lane-eco-1*, *top-route-4*,
 *top-route-5* (which also covers lane-signoff-4 and lane-eco-2), *top-route-6* and *top-route-7*
-(which also covers top-signoff-5) in this folder. top-route-7's slack figures
+(which also covers top-signoff-5) and *top-eco-1* in this folder. top-route-7's slack figures
 are the repair stage's, on the flow's own extraction; its global-route
 figures are in its record. top-signoff-5 ran on top-route-7's route before
 the routed repair, whose incremental route had not ended.

@@ -53,9 +53,9 @@ involves a macro is an estimate in that sense.
 | Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.26% VDD, 1.26% VSS | lane-signoff-4, lane-eco-2, top-signoff-5 |
 | Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
 | SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-route-7 |
-| Zero banned cells after the kit update | lane 0; top not run | lane-eco-2 |
+| Zero banned cells after the kit update | 0 at both levels in both states (`make banned-cells`) | lane-eco-2, top-eco-1 |
 | DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-2, top-signoff-5 |
-| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off; top ECO not run | lane-signoff-4, lane-eco-2, top-signoff-5 |
+| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off in either state: after the kit update, without repair, setup -95.0 ps, hold -4.4 ps, 150 slew misses | lane-signoff-4, lane-eco-2, top-signoff-5, top-eco-1 |
 
 ## What is closed and what is open
 
@@ -87,10 +87,13 @@ Open (signoff/pending and runs/top-route-7.rst):
   misses and clock slew of 197.3 ps on the skid buffers' gated registers
   (top-signoff-5). The gates see about 100 ps less insertion than the
   registers, and the band's gated tree has no design of its own yet.
-- The routed repair at the top: its incremental route had 633 markers
-  after three passes at about 12 minutes each and had not ended. With it
-  the top's kit-update ECO, the hand-off views of the ECO'd top and the
-  release are not done.
+- The routed repair at the top: its incremental route fell to 633 markers
+  after three passes, most of them M2 spacing, then a lost access point
+  (DRT-1231) restarted it and it rose to 2,144; it was stopped. The top's
+  kit-update ECO therefore ran without repair (top-eco-1): no cell
+  changed, no banned cell, outline, pins and placement frozen, views built,
+  but setup -95.0 ps, hold -4.4 ps and 150 slew misses. Release 1.0 is not
+  made.
 - Flat timing fails at SS (-89.2 ps, the same paths) and at FF (hold
   -4.3 ps).
 
