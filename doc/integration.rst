@@ -53,6 +53,15 @@ or added stay where they were, so the ECO'd views drop into the same
 floorplan. The chip's own timing must use the updated kit too, since the
 block's views after the ECO are characterized on it.
 
+The top's views of this hand-off are not signed off. They come from the
+route of ``top-route-7`` before its routed repair, whose incremental route
+did not converge, and the top's ECO (``top-eco-1``) was run without repair
+(``make eco-views LEVEL=gue_top ROUTED_REPAIR_top=0 ECO_ROUTED_REPAIR=0``).
+Its open misses, which the chip must allow for until a signed-off top
+replaces them, are listed in ``signoff/pending``: about 95 ps of setup at
+SS on the paths from ``egr_ready`` into the ingress buffer, a few ps of
+hold on scan paths inside the skid buffers, and slew on about 150 pins.
+
 Clocks
 ------
 
