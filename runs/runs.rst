@@ -40,8 +40,8 @@ lane-eco-2           gue_lane   ECO        +9.0     0         +8.6       0      
 top-route-5          gue_top    glob. rte  -281.9   --        -50.2      0      not run           ee812bc
 top-route-6          gue_top    glob. rte  -128.5   -5,622.6  -21.4      0      not run           f8ea77d
 top-route-7          gue_top    routing    -34.4    --        -2.4       0      0 (router)        0dc1a15
-top-signoff-5        gue_top    sign-off   -75.5    --        -2.4       0      not judged        0dc1a15
-top-eco-1            gue_top    ECO        -95.0    --        -4.4       0      not judged        fe7c31b
+top-signoff-5        gue_top    sign-off   -75.5    --        -2.4       0      0                 0dc1a15
+top-eco-1            gue_top    ECO        -95.0    --        -4.4       0      0                 fe7c31b
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================

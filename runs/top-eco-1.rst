@@ -41,6 +41,12 @@ netlists and parasitics, with the updated Liberty) reads -112.6 ps of
 setup at SS and -7.6 ps of hold at FF in functional mode; shift passes at
 both corners.
 
+The run ended ``SIGNOFF FAIL gue_top_eco (not signed off): 26 passed;
+failed: slack, clocks, electrical``. DRC (120 of 600 windows), LVS,
+routing, the frozen check, the gate-level bench and equivalence pass, and
+the static drop is 1.35% on VDD and 1.70% on VSS, with each lane counted
+at the 36.22 mW of its own run (185.1 mW in all).
+
 The same endpoints miss as before the update, each by 15 to 20 ps more.
 Nothing here was repaired, so these figures measure the update's cost on
 the frozen route; the lane's ECO (``lane-eco-2``) repaired and passed.

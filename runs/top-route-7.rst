@@ -59,8 +59,11 @@ command line, so that the repair stage only writes the routed database on
 The run ended ``SIGNOFF FAIL gue_top (not signed off): 24 passed; failed:
 levels; open: slack, clocks, electrical``. The ``levels`` item failed only
 because the lane's own sign-off runs lay in another build folder; with
-them copied in, ``signoff run --only levels`` passed. DRC passed on 120 of
-the 600 windows. Port register skew now passes. Every setup miss starts at the ``egr_ready``
+them copied in, ``signoff run --only levels`` passed. For the same reason
+the run counted no power for the four lanes (40.1 mW in all, where
+``top-eco-1`` counted 36.22 mW a lane and 185.1 mW), so its IR drop of
+1.26% is not a figure of the top and is not used. DRC passed on 120 of the
+600 windows. Port register skew now passes. Every setup miss starts at the ``egr_ready``
 port (budget 470 ps after the clock's mean arrival) and ends at
 ``ing_ready_q`` or at the ingress buffer's clock-gate enables, whose clock
 comes about 100 ps before the registers'. Placement, grid, routing, LVS,

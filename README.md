@@ -50,7 +50,7 @@ involves a macro is an estimate in that sense.
 | Clock slew at most 60 ps | lane passes; top 197.3 ps at TT on 80 gated skid-buffer pins (open) | lane-signoff-4, top-signoff-5 |
 | Slew, capacitance, fanout | lane passes in both states; top 85 slew misses at SS, worst 0.480 ns (open) | lane-eco-2, top-signoff-5 |
 | Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-4 (bench) |
-| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.26% VDD, 1.26% VSS | lane-signoff-4, lane-eco-2, top-signoff-5 |
+| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.35% VDD, 1.70% VSS after the kit update, 1.55% and 1.69% frozen | lane-signoff-4, lane-eco-2, top-eco-1, top-signoff-3 |
 | Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
 | SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-route-7 |
 | Zero banned cells after the kit update | 0 at both levels in both states (`make banned-cells`) | lane-eco-2, top-eco-1 |
