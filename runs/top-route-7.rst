@@ -110,10 +110,10 @@ M1, 26 shorts on M2, 12 end-of-line keep-outs on M2 and 26 others. 570 of
 them are metal spacing on clock nets (280 nets, each a gated tree's root
 or leaf net such as ``clknet_0_u_ingress.beat_clk``): 404 against the VSS
 and VDD rails and 166 between two clock nets. The repair does not touch
-those nets, and the first route left them clean, so the incremental route
-judges the kept clock wires by their non-default rule (double spacing)
-more strictly than the full route did, and cannot mend wires that it does
-not reroute. Sign-off holds these nets to the LEF's spacing. The next step
+those nets, and the first route left them clean. That suggests, without
+proof, that the incremental route judges the kept clock wires by their
+non-default rule (double spacing) more strictly than the full route did,
+and cannot mend wires that it does not reroute. Sign-off holds these nets to the LEF's spacing. The next step
 is to drop the clock nets' non-default rule before the incremental route;
 a trial of that was started and had not ended when this record was
 written.
