@@ -121,6 +121,14 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   # Kept wires can still leave a pin of a rerouted net without an access
   # point (DRT-1231), which the router names only in its log. The nets of
   # that pin's cell are then routed again too, and the router starts over.
+  # The incremental route held the kept clock wires to their double-spacing
+  # rule, which the full route had not, and stayed at 570 markers on them
+  # at the top. Sign-off holds them to the LEF's spacing.
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   set attempt 0
   while {[catch {tee -file $reports/repair_route.log [list detailed_route -output_drc $reports/repair_drc.rpt \
       -droute_end_iter $::env(ROUTED_REPAIR_ITERATIONS) -verbose 1]} message]} {

@@ -113,7 +113,11 @@ and VDD rails and 166 between two clock nets. The repair does not touch
 those nets, and the first route left them clean. That suggests, without
 proof, that the incremental route judges the kept clock wires by their
 non-default rule (double spacing) more strictly than the full route did,
-and cannot mend wires that it does not reroute. Sign-off holds these nets to the LEF's spacing. The next step
-is to drop the clock nets' non-default rule before the incremental route;
-a trial of that was started and had not ended when this record was
-written.
+and cannot mend wires that it does not reroute. Sign-off holds these nets to the LEF's spacing. A trial with the clock nets' non-default rule dropped before the
+incremental route (two passes, ``ROUTED_REPAIR_ITERATIONS=1``) went from
+863 markers after the first pass to 57 after the second, against 1,460 and
+633 without it: 24 shorts and 9 end-of-line keep-outs on M2, 7 shorts on
+M3, 3 clock shorts and 14 others, all on signal nets that the repair
+rerouted. The flow now drops the rule there. A full repair with the
+stage's 16 passes, and the finish, sign-off and ECO after it, were not run
+before the session ended.

@@ -89,7 +89,10 @@ Open (signoff/pending and runs/top-route-7.rst):
   registers, and the band's gated tree has no design of its own yet.
 - The routed repair at the top: its incremental route fell to 633 markers
   after three passes, most of them M2 spacing, then a lost access point
-  (DRT-1231) restarted it and it rose to 2,144; it was stopped. The top's
+  (DRT-1231) restarted it and it rose to 2,144; it was stopped. 570 of
+  the markers were spacing on kept clock wires; with their non-default
+  rule dropped before the incremental route (now in the flow), a two-pass
+  trial ended at 57 markers, and a full repair has not been run. The top's
   kit-update ECO therefore ran without repair (top-eco-1): no cell
   changed, no banned cell, outline, pins and placement frozen, views built,
   but setup -95.0 ps, hold -4.4 ps and 150 slew misses. Release 1.0 is not
