@@ -228,6 +228,7 @@ include eco/eco.mk
 CHECK_STAGE ?= 4_place
 CHECK_TARGET_4_place = place
 CHECK_TARGET_6_final = route
+CHECK_TARGET_final = finish
 
 check-targets: $(CHECK_TARGET_$(CHECK_STAGE))
 	@CHECK_DB=$(LEVEL_DIR)/$(CHECK_STAGE).odb openroad -no_init -no_splash -threads 2 -exit scripts/check_targets.tcl
@@ -276,7 +277,7 @@ OWN_CHECKS = \
   "$(MAKE) --no-print-directory scan-shift LEVEL=gue_lane" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=gue_top" \
   "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=6_final" \
+  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=final" \
   "$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco KIT_DIR=$(abspath $(BUILD_DIR))/kit_eco \
     FLAT_TOP_NETLIST=$(BUILD_DIR)/gue_top_eco/6_final.v FLAT_LANE_NETLIST=$(BUILD_DIR)/gue_lane_eco/6_final.v \
     FLAT_TOP_SPEF=$(BUILD_DIR)/gue_top_eco/6_final.spef FLAT_LANE_SPEF=$(BUILD_DIR)/gue_lane_eco/6_final.spef" \
