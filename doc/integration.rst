@@ -54,13 +54,15 @@ floorplan. The chip's own timing must use the updated kit too, since the
 block's views after the ECO are characterized on it.
 
 The top's views of this hand-off are not signed off. They come from the
-route of ``top-route-7`` before its routed repair, whose incremental route
-did not converge, and the top's ECO (``top-eco-1``) was run without repair
-(``make eco-views LEVEL=gue_top ROUTED_REPAIR_top=0 ECO_ROUTED_REPAIR=0``).
-Its open misses, which the chip must allow for until a signed-off top
-replaces them, are listed in ``signoff/pending``: about 95 ps of setup at
-SS on the paths from ``egr_ready`` into the ingress buffer, a few ps of
-hold on scan paths inside the skid buffers, and slew on about 150 pins.
+route of ``top-route-7`` after its routed repair (``top-signoff-6``) and
+from the top's kit-update ECO with repair on that database
+(``top-eco-2``). Their open misses, which the chip must allow for until a
+signed-off top replaces them, are listed in ``signoff/pending``: about
+25 ps (frozen) and 34 ps (after the update) of setup at SS on paths from
+the spill controller into the ingress buffer's clock-gate enables, slew
+over the limit on about 80 and 120 long band nets, and clock slew of
+about 200 ps on one skid buffer's gated registers. Hold passes at the top
+in both states.
 
 Clocks
 ------

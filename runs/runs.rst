@@ -42,6 +42,9 @@ top-route-6          gue_top    glob. rte  -128.5   -5,622.6  -21.4      0      
 top-route-7          gue_top    routing    -34.4    --        -2.4       0      0 (router)        0dc1a15
 top-signoff-5        gue_top    sign-off   -75.5    --        -2.4       0      0                 0dc1a15
 top-eco-1            gue_top    ECO        -95.0    --        -4.4       0      0                 fe7c31b
+top-signoff-6        gue_top    sign-off   -24.8    --        +11.0      0      0                 d3e133d
+top-route-8          gue_top    glob. rte  --       --        --         > 0    not run           d3e133d+
+top-eco-2            gue_top    ECO        -33.5    --        +0.2       0      0                 d3e133d
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -84,7 +87,10 @@ also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *top-route-2*, *top-signoff-1*, *top-signoff-2*, *top-route-3*,
 *top-signoff-3*, *top-signoff-4*, *lane-signoff-3*, *lane-eco-1*, *top-route-4*,
 *top-route-5* (which also covers lane-signoff-4 and lane-eco-2), *top-route-6* and *top-route-7*
-(which also covers top-signoff-5) and *top-eco-1* in this folder. top-route-7's slack figures
+(which also covers top-signoff-5), *top-eco-1*, *top-signoff-6*, *top-route-8* and
+*top-eco-2* in this folder. top-route-8 ran on d3e133d with one RTL change
+that its record gives and that was not committed; its global route did not
+converge and it was stopped, so it has no slack figure. top-route-7's slack figures
 are the repair stage's, on the flow's own extraction; its global-route
 figures are in its record. top-signoff-5 ran on top-route-7's route before
 the routed repair, whose incremental route had not ended.

@@ -49,7 +49,13 @@ gds = "build/gue_top_eco/6_final.gds"
 [frozen]
 start = "build/gue_top/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the kit-update ECO keeps the top's outline, pins and placement, lanes and macros included"
+reason = "the kit-update ECO keeps the top's outline, pins and placement, lanes and macros included; the cells in except were resized by its repair and legalized again beside their old places"
+# Eleven cells that the ECO's repair resized (a stronger drive or another
+# threshold flavour), each legalized again with the two sites of padding
+# that the repair gives a changed cell, at most 3.2 um from its old place
+# (run top-eco-2). Every other start cell, the lanes and the macros hold.
+except = ["_30835_", "_34659_", "_35275_", "_35442_", "_35773_", "place4539", "place4211",
+          "channel_second_124", "channel_first_124", "channel_second_121", "wire9920"]
 
 # MODES
 [[mode]]

@@ -20,12 +20,12 @@ and the top, estimate).
 hidden: the five register files along the north edge, logic and clock tree
 in the south half.*
 
-![Routed top, run top-route-7](doc/images/gue_top_routed.png)
+![Routed top, run top-signoff-6](doc/images/gue_top_routed.png)
 
-*Routed top (run top-route-7, before its routed repair), placement density
-with the metal hidden: the four lanes over the 70 um band with the retire
-banks and spill RAMs, and the north lanes' channel repeaters in the two
-channels.*
+*Routed top (run top-signoff-6: top-route-7 after its routed repair),
+placement density with the metal hidden: the four lanes over the 70 um
+band with the retire banks and spill RAMs, and the north lanes' channel
+repeaters in the two channels.*
 
 ## Targets and results
 
@@ -34,28 +34,28 @@ signoff/gue_lane.toml` gives SIGNOFF PASS and so does
 `signoff/gue_lane_eco.toml` after the kit update, on the lane rebuilt from
 an empty build folder at commit ee812bc (runs lane-signoff-4 and lane-eco-2,
 the same figures as lane-signoff-3 and lane-eco-1 on commit 208d17b). The
-top is not signed off in either state. Its latest sign-off run is
-top-signoff-5, on the route of top-route-7 (commit 0dc1a15) before its
-routed repair; the best setup figure is still top-signoff-3's (commit
-75e526b). Figures come from the runs that runs/runs.rst names, on the
+top is not signed off in either state. Its latest sign-off runs are
+top-signoff-6, on the route of top-route-7 after its routed repair, and
+top-eco-2, the kit update with repair on that database, both on commit
+d3e133d. Figures come from the runs that runs/runs.rst names, on the
 commits it gives. Sign-off figures rest on extracted parasitics, but the
 SRAM views are typical only (derated by 10%), so every timing figure that
 involves a macro is an estimate in that sense.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -75.5 ps (9 endpoints from `egr_ready`; open), best -27.4 ps | lane-signoff-4, lane-eco-2, top-signoff-5, top-signoff-3 |
-| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top -2.4 ps at FF (2 scan paths; open) | lane-signoff-4, lane-eco-2, top-signoff-5 |
-| Port register skew within 5% of the period | lane and top pass | lane-signoff-4, top-signoff-5 |
-| Clock slew at most 60 ps | lane passes; top 197.3 ps at TT on 80 gated skid-buffer pins (open) | lane-signoff-4, top-signoff-5 |
-| Slew, capacitance, fanout | lane passes in both states; top 85 slew misses at SS, worst 0.480 ns (open) | lane-eco-2, top-signoff-5 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -24.8 ps frozen (5 endpoints from `u_spill.pending` into the ingress clock-gate enables; open), -33.5 ps after the update (open) | lane-signoff-4, lane-eco-2, top-signoff-6, top-eco-2 |
+| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top +11.0 ps frozen, +0.2 ps after the update | lane-signoff-4, lane-eco-2, top-signoff-6, top-eco-2 |
+| Port register skew within 5% of the period | lane and top pass in both states | lane-signoff-4, lane-eco-2, top-signoff-6, top-eco-2 |
+| Clock slew at most 60 ps | lane passes; top 196.3 ps at TT on 80 gated skid-buffer pins frozen, 213.2 ps on 82 after the update (open) | lane-signoff-4, top-signoff-6, top-eco-2 |
+| Slew, capacitance, fanout | lane passes in both states; top 79 slew misses at SS frozen (worst 0.479 ns), 122 after the update (open) | lane-eco-2, top-signoff-6, top-eco-2 |
 | Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-4 (bench) |
-| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.35% VDD, 1.70% VSS after the kit update, 1.55% and 1.69% frozen | lane-signoff-4, lane-eco-2, top-eco-1, top-signoff-3 |
+| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.34% VDD, 1.69% VSS frozen, 1.35% and 1.70% after the update | lane-signoff-4, lane-eco-2, top-signoff-6, top-eco-2 |
 | Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
-| SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-route-7 |
-| Zero banned cells after the kit update | 0 at both levels in both states (`make banned-cells`) | lane-eco-2, top-eco-1 |
-| DRC and LVS clean | lane passes in both states; top LVS passes, no DRC class beyond a stock block's on 120 of 600 windows | lane-eco-2, top-signoff-5 |
-| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off in either state: after the kit update, without repair, setup -95.0 ps, hold -4.4 ps, 150 slew misses | lane-signoff-4, lane-eco-2, top-signoff-5, top-eco-1 |
+| SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-signoff-6 |
+| Zero banned cells after the kit update | 0 at both levels in both states (`make banned-cells`) | lane-eco-2, top-eco-2 |
+| DRC and LVS clean | lane and top pass in both states (top DRC: no class beyond a stock block's) | lane-eco-2, top-signoff-6, top-eco-2 |
+| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off in either state (slack, clock slew and slew open) | lane-signoff-4, lane-eco-2, top-signoff-6, top-eco-2 |
 
 ## What is closed and what is open
 
@@ -71,34 +71,49 @@ Closed:
   the scan shift simulation are seen to fail on bad inputs
   (`make own-check-faults`).
 - RTL fixes for two top setup endpoints (clock-gate enable and egress data
-  select) and a `scan_out` held low outside shift. On the routed top of
-  top-route-7 the four-state reset run, the scan shift simulation through
-  every chain, check-targets and the Vt mix pass.
+  select) and a `scan_out` held low outside shift. On the repaired top
+  (top-signoff-6) check-targets (eight chains of 860 to 862 flops), the
+  scan shift simulation through every chain, the four-state reset run on
+  the routed netlists and the Vt mix (0.0% SLVT) pass.
 - The north lanes' nets: their placement repeaters are replaced by one at
   each end of the vertical channel, and the top repairs on its global
   route's parasitics read back as fixed figures. Setup at global route went
   from -281.9 ps (top-route-5) to -63.9 ps (top-route-7), and port
-  register skew now passes.
+  register skew passes.
+- The routed repair converges at both levels. At the top, with the clock
+  nets' non-default rule dropped before the incremental route, 174 cells
+  and 341 rerouted nets ended with no marker after four passes (18
+  minutes, top-signoff-6); the top's kit-update ECO with repair (48 cells,
+  96 nets) ended with none after six (top-eco-2). With the repair, hold
+  passes at the top in both states and setup improved from -75.5 ps to
+  -24.8 ps.
+- The kit-update ECO of the top: 0 banned cells, outline, pins, pin order
+  and placement held (eleven cells resized by its repair moved up to 3.2 um
+  and are listed, with the reason, in the configuration's `except`;
+  `signoff run signoff/gue_top_eco.toml --only frozen` passes), DRC, LVS
+  and IR pass (top-eco-2).
 
-Open (signoff/pending and runs/top-route-7.rst):
+Open (signoff/pending; runs/top-signoff-6.rst, runs/top-eco-2.rst and
+runs/top-route-8.rst):
 
-- The top is not signed off: setup -75.5 ps at the `egr_ready` paths into
-  the ingress buffer's clock gates and `ing_ready_q`, hold -2.4 ps, 85 slew
-  misses and clock slew of 197.3 ps on the skid buffers' gated registers
-  (top-signoff-5). The gates see about 100 ps less insertion than the
-  registers, and the band's gated tree has no design of its own yet.
-- The routed repair at the top: its incremental route fell to 633 markers
-  after three passes, most of them M2 spacing, then a lost access point
-  (DRT-1231) restarted it and it rose to 2,144; it was stopped. 570 of
-  the markers were spacing on kept clock wires; with their non-default
-  rule dropped before the incremental route (now in the flow), a two-pass
-  trial ended at 57 markers, and a full repair has not been run. The top's
-  kit-update ECO therefore ran without repair (top-eco-1): no cell
-  changed, no banned cell, outline, pins and placement frozen, views built,
-  but setup -95.0 ps, hold -4.4 ps and 150 slew misses. Release 1.0 is not
-  made.
-- Flat timing fails at SS (-89.2 ps, the same paths) and at FF (hold
-  -4.3 ps).
+- The top is not signed off in either state. Setup -24.8 ps frozen and
+  -33.5 ps after the update, on paths from `u_spill.pending` through the
+  refill request and the issue decision into the ingress buffer's clock
+  gates, whose clock comes 157 ps before the launching register's (the
+  gates hang on the macro tree, the registers behind the register tree's
+  delay line). An RTL change that took `egr_ready` off these gates passed
+  the bench, but its top overflowed at global route and was stopped
+  (top-route-8); it is not in the RTL.
+- Slew: 79 pins at SS frozen, 122 after the update, on long band nets
+  that one buffer drives over up to 142 um; the routed repair's
+  `repair_design` inserts few buffers on extracted wires.
+- Clock slew: 196 ps frozen, 213 ps after the update, on the gated
+  registers of `g_skid[3]`, whose gates and tree buffers stand in one
+  column at x = 113.5 um, away from their registers.
+- Flat timing fails at SS (-24.8 ps frozen, -33.5 ps after the update, the
+  same paths) and at FF on `egr_data` hold (-4.6 and -6.4 ps), against the
+  mean clock arrival over the flat hierarchy's registers.
+- `make signoff` from a clean checkout and release 1.0 are not done.
 
 ## Using the repository
 
