@@ -39,6 +39,7 @@ export ROUTE_ALLOW_CONGESTION := $(ROUTE_ALLOW_CONGESTION_$(LEVEL_SHORT))
 export ROUTE_CONGESTION_ITERATIONS := $(ROUTE_CONGESTION_ITERATIONS_$(LEVEL_SHORT))
 export ROUTE_REPAIR := $(ROUTE_REPAIR_$(LEVEL_SHORT))
 export ROUTED_REPAIR := $(ROUTED_REPAIR_$(LEVEL_SHORT))
+export ROUTED_MAX_WIRE_UM := $(ROUTED_MAX_WIRE_UM_$(LEVEL_SHORT))
 export ROUTE_SLEW_MARGIN := $(ROUTE_SLEW_MARGIN_$(LEVEL_SHORT))
 export HOLD_MARGIN_PS := $(HOLD_MARGIN_PS_$(LEVEL_SHORT))
 export RC_SCRIPT := $(RC_SCRIPT_$(LEVEL_SHORT))
@@ -134,7 +135,7 @@ route: cts
 repair: route
 	@$(STAGE) 6_repair $(LEVEL_DIR)/6_repaired.odb \
 	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL) $(RC_INPUT)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_REPAIR) $(ROUTED_SLEW_MARGIN) $(ROUTED_REPAIR_ITERATIONS) $(RCX_RULES)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_REPAIR) $(ROUTED_SLEW_MARGIN) $(ROUTED_REPAIR_ITERATIONS) $(RCX_RULES)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
 	  sh -c "EXTRACT_DB=$(LEVEL_DIR)/6_final.odb EXTRACT_SPEF=$(LEVEL_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl"
 

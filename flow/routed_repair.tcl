@@ -39,6 +39,55 @@ proc slew_violations {} {
   set text [sta::redirect_string_end]
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
+# The nets of the pins that report_check_types lists as violators.
+proc slew_violator_nets {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  set previous ""
+  set parsed 0
+  foreach line [split $text \n] {
+    # A long pin name stands on a line of its own, its figures on the next.
+    if {[regexp {^\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line] && $previous ne ""} {
+      set pin $previous
+    } elseif {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+      set previous [expr {[regexp {^(\S+)$} $line -> name] ? $name : ""}]
+      continue
+    }
+    set previous ""
+    incr parsed
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "slew_violator_nets: no port $pin"
+      }
+      set net [$bterm getNet]
+    } else {
+      set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "slew_violator_nets: no instance $inst_name"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "slew_violator_nets: no pin $pin"
+      }
+      set net [$iterm getNet]
+    }
+    # A pin without a net (a tied or open input) has no wire to repeat.
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  set listed [regexp -all -line {\(VIOLATED\)$} $text]
+  if {$parsed != $listed} {
+    error "slew_violator_nets: read $parsed of the $listed violators that the report lists"
+  }
+  return $nets
+}
 set slew_misses [slew_violations]
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -63,6 +112,31 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
     dict set pins_before [$net getName] [net_pins $net]
   }
   global_route -start_incremental
+  # LONG NETS
+  # On the extracted wires repair_design counts the failing nets but judges
+  # its own buffering without parasitics (EST-0027): at the top it put 3
+  # buffers into 30 failing nets, whose loads span up to 142 um of the band
+  # from one driver. Those nets get repeaters at most ROUTED_MAX_WIRE_UM
+  # apart, with every other net held, since the same limit on all nets put
+  # 975 buffers into 927 nets and the incremental global route did not end.
+  if {[info exists ::env(ROUTED_MAX_WIRE_UM)] && $::env(ROUTED_MAX_WIRE_UM) ne ""} {
+    set failing [slew_violator_nets]
+    if {$slew_misses > 0 && [dict size $failing] == 0} {
+      error "repair: $slew_misses violations reported, but no failing net was read from the report"
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![dict exists $failing [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    puts "repair: [dict size $failing] nets over the slew or capacitance limit get repeaters at most $::env(ROUTED_MAX_WIRE_UM) um apart"
+    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -max_wire_length $::env(ROUTED_MAX_WIRE_UM)
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
   repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20

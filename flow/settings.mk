@@ -140,6 +140,12 @@ ROUTE_SLEW_MARGIN_top = 10
 export ROUTED_SLEW_MARGIN = 5
 ROUTED_REPAIR_lane = 1
 ROUTED_REPAIR_top = 1
+# Repeater spacing (um) given by the routed repair to the nets that the
+# extraction reads over the slew or capacitance limit; empty: none. The
+# top's worst such net read 0.42 ns at SS over 105 um from a BUFx16f, so
+# 80 um keeps a segment under the limit by the square of the length.
+ROUTED_MAX_WIRE_UM_lane =
+ROUTED_MAX_WIRE_UM_top = 80
 # Iterations of the incremental route after a repair. The failed one at the
 # top stayed at the same markers from its fourth iteration to its 64th.
 export ROUTED_REPAIR_ITERATIONS = 16

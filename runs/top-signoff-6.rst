@@ -84,3 +84,26 @@ and shift passes at both corners. The FF hold misses are on ``egr_data``
 outputs (-4.65 ps on bit 48), whose minimum output delay counts from the
 mean clock arrival over every register that the constraints' procedure
 finds, in flat timing the lanes' registers too.
+
+Trial: repeaters on the failing long nets
+-----------------------------------------
+
+After this sign-off the routed repair got a step for the nets that the
+extraction reads over the slew or capacitance limit: those nets alone get
+repeaters at most ``ROUTED_MAX_WIRE_UM`` (80 um at the top) apart, with
+every other net held by dont_touch. A first trial that set the same limit
+for every net (``repair_design -max_wire_length 80``) put 975 buffers into
+927 nets, and its incremental global route had not ended after half an
+hour, when it was stopped. The targeted step, run on ``top-route-7``'s
+route in a scratch folder with the flow's script and settings (not through
+make, and not signed off), read 17 failing nets and inserted 14 repeaters
+in them; the repair as a whole added or resized 191 cells and rerouted 371
+nets, and the incremental route ended with no marker after six passes
+(1,247, 62, 57, 1, 1, 0; 14 min 45 s). On the flow's extraction the
+result read::
+
+  repair: 36 slew and capacitance violations, setup WNS -24.6 ps, hold WNS 11.2 ps on the extracted wires
+
+against 85 before the repair. Which 36 pins remain was not read. The
+step is in the flow from the commit that adds this section; the top's
+figures above are still those of commit d3e133d without it.

@@ -106,7 +106,11 @@ runs/top-route-8.rst):
   (top-route-8); it is not in the RTL.
 - Slew: 79 pins at SS frozen, 122 after the update, on long band nets
   that one buffer drives over up to 142 um; the routed repair's
-  `repair_design` inserts few buffers on extracted wires.
+  `repair_design` inserts few buffers on extracted wires. The routed
+  repair now gives the failing nets repeaters at most 80 um apart; in a
+  trial outside make this left 36 violations on the flow's extraction
+  instead of 85, with setup and hold as before, and it has not been signed
+  off (runs/top-signoff-6.rst).
 - Clock slew: 196 ps frozen, 213 ps after the update, on the gated
   registers of `g_skid[3]`, whose gates and tree buffers stand in one
   column at x = 113.5 um, away from their registers.
