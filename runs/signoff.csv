@@ -38,19 +38,19 @@ gue_top,bench_spill_recovery_cycles,240
 gue_top,bench_updates_per_cycle,4
 gue_top,bench_workload_end_ns,5586.6
 gue_top,bench_workload_start_ns,3000.6
-gue_top,cell_area_um2,5457.24
+gue_top,cell_area_um2,5458.56
 gue_top,core_area_um2,56471.8
 gue_top,die_area_um2,56935.4
 gue_top,excepted_endpoints,2816
 gue_top,exceptions,28
-gue_top,hold_slack_ns,0.011008
+gue_top,hold_slack_ns,0.011225
 gue_top,max_delays_ns,1.176
 gue_top,period_ns,1.176
 gue_top,power_mw,184.659
-gue_top,setup_slack_ns,-0.024813
+gue_top,setup_slack_ns,-0.024612
 gue_top,synth_cells,27224
 gue_top,timed_endpoints,30576
-gue_top,wire_length_um,426054
+gue_top,wire_length_um,425433
 gue_top_eco,bench_cycles,2200
 gue_top_eco,bench_spill_recovery_cycles,240
 gue_top_eco,bench_updates_per_cycle,4
