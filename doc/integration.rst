@@ -54,13 +54,13 @@ floorplan. The chip's own timing must use the updated kit too, since the
 block's views after the ECO are characterized on it.
 
 The top's views of this hand-off are not signed off. They come from the
-route of ``top-route-7`` after its routed repair (``top-signoff-6``) and
+route of ``top-route-7`` after its routed repair (``top-signoff-7``) and
 from the top's kit-update ECO with repair on that database
-(``top-eco-2``). Their open misses, which the chip must allow for until a
+(``top-eco-3``). Their open misses, which the chip must allow for until a
 signed-off top replaces them, are listed in ``signoff/pending``: about
-25 ps (frozen) and 34 ps (after the update) of setup at SS on paths from
-the spill controller into the ingress buffer's clock-gate enables, slew
-over the limit on about 80 and 120 long band nets, and clock slew of
+25 ps (frozen) and 20 ps (after the update) of setup at SS on paths from
+the spill controller into the ingress clock-gate enables, slew
+over the limit on 36 and 57 pins of long band nets, and clock slew of
 about 200 ps on one skid buffer's gated registers. Hold passes at the top
 in both states.
 

@@ -46,6 +46,7 @@ top-signoff-6        gue_top    sign-off   -24.8    --        +11.0      0      
 top-route-8          gue_top    glob. rte  --       --        --         > 0    not run           d3e133d+
 top-eco-2            gue_top    ECO        -33.5    --        +0.2       0      0                 d3e133d
 top-signoff-7        gue_top    sign-off   -24.6    --        +11.2      0      0                 832d2e2
+top-eco-3            gue_top    ECO        -19.6    --        +0.8       0      0                 7042de1
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -89,7 +90,7 @@ also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *top-signoff-3*, *top-signoff-4*, *lane-signoff-3*, *lane-eco-1*, *top-route-4*,
 *top-route-5* (which also covers lane-signoff-4 and lane-eco-2), *top-route-6* and *top-route-7*
 (which also covers top-signoff-5), *top-eco-1*, *top-signoff-6*, *top-route-8* and
-*top-eco-2*, *top-signoff-7* in this folder. top-route-8 ran on d3e133d with one RTL change
+*top-eco-2*, *top-signoff-7*, *top-eco-3* in this folder. top-route-8 ran on d3e133d with one RTL change
 that its record gives and that was not committed; its global route did not
 converge and it was stopped, so it has no slack figure. top-route-7's slack figures
 are the repair stage's, on the flow's own extraction; its global-route

@@ -56,16 +56,16 @@ gue_top_eco,bench_spill_recovery_cycles,240
 gue_top_eco,bench_updates_per_cycle,4
 gue_top_eco,bench_workload_end_ns,5586.6
 gue_top_eco,bench_workload_start_ns,3000.6
-gue_top_eco,cell_area_um2,5460.12
+gue_top_eco,cell_area_um2,5462.08
 gue_top_eco,core_area_um2,56471.8
 gue_top_eco,die_area_um2,56935.4
 gue_top_eco,excepted_endpoints,2816
 gue_top_eco,exceptions,28
-gue_top_eco,hold_slack_ns,0.000244
+gue_top_eco,hold_slack_ns,0.000822
 gue_top_eco,max_delays_ns,1.176
 gue_top_eco,period_ns,1.176
-gue_top_eco,power_mw,185.118
-gue_top_eco,setup_slack_ns,-0.033521
+gue_top_eco,power_mw,185.117
+gue_top_eco,setup_slack_ns,-0.01955
 gue_top_eco,synth_cells,27224
 gue_top_eco,timed_endpoints,30576
-gue_top_eco,wire_length_um,425294
+gue_top_eco,wire_length_um,424419

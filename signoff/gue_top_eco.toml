@@ -53,8 +53,9 @@ reason = "the kit-update ECO keeps the top's outline, pins and placement, lanes 
 # Eleven cells that the ECO's repair resized (a stronger drive or another
 # threshold flavour), each legalized again with the two sites of padding
 # that the repair gives a changed cell, at most 3.2 um from its old place
-# (run top-eco-2). Every other start cell, the lanes and the macros hold.
-except = ["_30835_", "_34659_", "_35275_", "_35442_", "_35773_", "place4539", "place4211",
+# (runs top-eco-2 and top-eco-3). Every other start cell, the lanes and the
+# macros hold.
+except = ["_30835_", "_35442_", "place4539", "place4211", "place4368", "place4369", "rebuffer11628",
           "channel_second_124", "channel_first_124", "channel_second_121", "wire9920"]
 
 # MODES

@@ -36,27 +36,26 @@ an empty build folder at commit ee812bc (runs lane-signoff-4 and lane-eco-2,
 the same figures as lane-signoff-3 and lane-eco-1 on commit 208d17b). The
 top is not signed off in either state. Its latest sign-off runs are
 top-signoff-7 (commit 832d2e2), on the route of top-route-7 after its
-routed repair, and top-eco-2 (commit d3e133d), the kit update with repair
-on top-signoff-6's repaired database, which lacks the repair's repeaters
-on failing long nets. Figures come from the runs that runs/runs.rst names, on the
+routed repair, and top-eco-3 (commit 7042de1), the kit update with repair
+on top-signoff-7's database. Figures come from the runs that runs/runs.rst names, on the
 commits it gives. Sign-off figures rest on extracted parasitics, but the
 SRAM views are typical only (derated by 10%), so every timing figure that
 involves a macro is an estimate in that sense.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -24.6 ps frozen (5 endpoints from `u_spill.pending` into the ingress clock-gate enables; open), -33.5 ps after the update (open) | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-2 |
-| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top +11.2 ps frozen, +0.2 ps after the update | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-2 |
-| Port register skew within 5% of the period | lane and top pass in both states | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-2 |
-| Clock slew at most 60 ps | lane passes; top 196.2 ps at TT on 80 gated skid-buffer pins frozen, 213.2 ps on 82 after the update (open) | lane-signoff-4, top-signoff-7, top-eco-2 |
-| Slew, capacitance, fanout | lane passes in both states; top 36 slew misses at SS frozen (worst 0.394 ns), 122 after the update without the long-net repeaters (open) | lane-eco-2, top-signoff-7, top-eco-2 |
+| core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -24.6 ps frozen (5 endpoints from `u_spill.pending` into the ingress clock-gate enables; open), -19.6 ps after the update (2 endpoints; open) | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
+| Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top +11.2 ps frozen, +0.8 ps after the update | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
+| Port register skew within 5% of the period | lane and top pass in both states | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
+| Clock slew at most 60 ps | lane passes; top 196.2 ps at TT on 80 gated skid-buffer pins frozen, 212.2 ps on 80 after the update (open) | lane-signoff-4, top-signoff-7, top-eco-3 |
+| Slew, capacitance, fanout | lane passes in both states; top 36 slew misses at SS frozen (worst 0.394 ns), 57 after the update (worst 0.424 ns; open) | lane-eco-2, top-signoff-7, top-eco-3 |
 | Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-4 (bench) |
-| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.34% VDD, 1.69% VSS frozen, 1.35% and 1.70% after the update | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-2 |
+| Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.34% VDD, 1.69% VSS frozen, 1.35% and 1.70% after the update | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
 | Lane outline fixed at 115.29 x 77.22 um (goal 8,900 to 8,905 um2) | 8,902.7 um2, unchanged by the ECO (frozen check) | lane-signoff-4, lane-eco-2 |
 | SLVT at most 35% of cells | 0.0% at both levels | `make vt-mix`, top-signoff-7 |
-| Zero banned cells after the kit update | 0 at both levels in both states (`make banned-cells`) | lane-eco-2, top-eco-2 |
-| DRC and LVS clean | lane and top pass in both states (top DRC: no class beyond a stock block's) | lane-eco-2, top-signoff-7, top-eco-2 |
-| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off in either state (slack, clock slew and slew open) | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-2 |
+| Zero banned cells after the kit update | 0 at both levels in both states (`make banned-cells`) | lane-eco-2, top-eco-3 |
+| DRC and LVS clean | lane and top pass in both states (top DRC: no class beyond a stock block's) | lane-eco-2, top-signoff-7, top-eco-3 |
+| Sign-off, frozen and ECO | lane SIGNOFF PASS in both states; top not signed off in either state (slack, clock slew and slew open) | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
 
 ## What is closed and what is open
 
@@ -92,31 +91,30 @@ Closed:
   and placement held (eleven cells resized by its repair moved up to 3.2 um
   and are listed, with the reason, in the configuration's `except`;
   `signoff run signoff/gue_top_eco.toml --only frozen` passes), DRC, LVS
-  and IR pass (top-eco-2).
+  and IR pass (top-eco-2, and top-eco-3 on top-signoff-7's database).
 
-Open (signoff/pending; runs/top-signoff-6.rst, runs/top-signoff-7.rst, runs/top-eco-2.rst and
+Open (signoff/pending; runs/top-signoff-6.rst, runs/top-signoff-7.rst, runs/top-eco-3.rst and
 runs/top-route-8.rst):
 
 - The top is not signed off in either state. Setup -24.6 ps frozen and
-  -33.5 ps after the update, on paths from `u_spill.pending` through the
+  -19.6 ps after the update (top-eco-3), on paths from `u_spill.pending` through the
   refill request and the issue decision into the ingress buffer's clock
   gates, whose clock comes 157 ps before the launching register's (the
   gates hang on the macro tree, the registers behind the register tree's
   delay line). An RTL change that took `egr_ready` off these gates passed
   the bench, but its top overflowed at global route and was stopped
   (top-route-8); it is not in the RTL.
-- Slew: 36 pins at SS frozen (top-signoff-7, worst 0.394 ns), 122 after
-  the update (top-eco-2, before the step below). Long band nets that one
+- Slew: 36 pins at SS frozen (top-signoff-7, worst 0.394 ns), 57 after
+  the update (top-eco-3, worst 0.424 ns). Long band nets that one
   buffer drove over up to 142 um missed by up to 0.16 ns; `repair_design`
   on extracted wires inserts few buffers, so the routed repair now gives
-  the failing nets repeaters at most 80 um apart (79 to 36 misses). The
-  ECO has not been run again with it.
-- Clock slew: 196 ps frozen, 213 ps after the update, on the gated
+  the failing nets repeaters at most 80 um apart (79 to 36 misses).
+- Clock slew: 196 ps frozen, 212 ps after the update, on the gated
   registers of `g_skid[3]`, whose gates and tree buffers stand in one
   column at x = 113.5 um, away from their registers.
 - Flat timing fails at SS (-36.0 ps frozen on `egr_ready` to
-  `ing_ready_q`, -33.5 ps after the update) and at FF on `egr_data` hold
-  (-4.3 and -6.4 ps): its port budgets count from the mean clock arrival
+  `ing_ready_q`, -19.6 ps after the update) and at FF on `egr_data` hold
+  (-4.3 and -8.1 ps): its port budgets count from the mean clock arrival
   over the flat hierarchy's registers, 15 ps later than the top's own.
 - `make signoff` from a clean checkout and release 1.0 are not done.
 
