@@ -47,6 +47,10 @@ top-route-8          gue_top    glob. rte  --       --        --         > 0    
 top-eco-2            gue_top    ECO        -33.5    --        +0.2       0      0                 d3e133d
 top-signoff-7        gue_top    sign-off   -24.6    --        +11.2      0      0                 832d2e2
 top-eco-3            gue_top    ECO        -19.6    --        +0.8       0      0                 7042de1
+top-route-9          gue_top    glob. rte  -118.7   -2,063.1  -63.7      0      not run           7042de1+
+top-route-10         gue_top    glob. rte  --       --        --         220    not run           7042de1+
+top-route-11         gue_top    glob. rte  -263.8   --        -96.9      3      not run           7042de1+
+top-route-12         gue_top    rtd. rep.  --       --        --         0      509 (router)      7042de1+
 ==================== ========== ========== ======== ========= ========== ====== ================= ========
 
 ============================ ================================== =================================
@@ -90,7 +94,9 @@ also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *top-signoff-3*, *top-signoff-4*, *lane-signoff-3*, *lane-eco-1*, *top-route-4*,
 *top-route-5* (which also covers lane-signoff-4 and lane-eco-2), *top-route-6* and *top-route-7*
 (which also covers top-signoff-5), *top-eco-1*, *top-signoff-6*, *top-route-8* and
-*top-eco-2*, *top-signoff-7*, *top-eco-3* in this folder. top-route-8 ran on d3e133d with one RTL change
+*top-eco-2*, *top-signoff-7*, *top-eco-3*, *top-route-9*, *top-route-10*, *top-route-11* and *top-route-12* in this folder. top-route-9 to top-route-12 ran on 7042de1 with the clock tree and routed repair changes that
+their records give, which were not committed; top-route-9 was stopped in detailed routing,
+top-route-10 and top-route-11 failed in global route, top-route-12 in the routed repair's incremental route, and top-route-11's figures are those of its first repair round. top-route-8 ran on d3e133d with one RTL change
 that its record gives and that was not committed; its global route did not
 converge and it was stopped, so it has no slack figure. top-route-7's slack figures
 are the repair stage's, on the flow's own extraction; its global-route

@@ -57,3 +57,14 @@ others (``place4368``, ``place4369``, ``rebuffer11628``) moved by up to
 0.8 um. The list now holds the eleven cells that this run changed, and
 ``signoff run signoff/gue_top_eco.toml --only frozen`` passes. DRC, LVS,
 routing, IR, equivalence, the gate-level bench and mutants pass.
+
+Flat timing of the ECO'd hierarchy (``make flat-timing`` on both ECO'd
+netlists and parasitics, updated Liberty)::
+
+  flat-timing: func SS setup WNS -19.6 ps TNS -30.1 ps, hold WNS 27.5 ps TNS 0.0 ps
+  flat-timing: func FF setup WNS 311.6 ps TNS 0.0 ps, hold WNS -8.1 ps TNS -241.1 ps
+
+with shift passing at both corners. The setup miss is the top's own
+(``u_spill.pending`` into ``g_skid[2].u_skid.g_entry[3]``'s gate); the
+hold misses are on ``egr_data`` outputs against the flat mean clock
+arrival, as in ``top-eco-2``.

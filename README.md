@@ -93,29 +93,31 @@ Closed:
   `signoff run signoff/gue_top_eco.toml --only frozen` passes), DRC, LVS
   and IR pass (top-eco-2, and top-eco-3 on top-signoff-7's database).
 
-Open (signoff/pending; runs/top-signoff-6.rst, runs/top-signoff-7.rst, runs/top-eco-3.rst and
-runs/top-route-8.rst):
+Open (signoff/pending; records in runs/):
 
-- The top is not signed off in either state. Setup -24.6 ps frozen and
-  -19.6 ps after the update (top-eco-3), on paths from `u_spill.pending` through the
-  refill request and the issue decision into the ingress buffer's clock
-  gates, whose clock comes 157 ps before the launching register's (the
-  gates hang on the macro tree, the registers behind the register tree's
-  delay line). An RTL change that took `egr_ready` off these gates passed
-  the bench, but its top overflowed at global route and was stopped
-  (top-route-8); it is not in the RTL.
-- Slew: 36 pins at SS frozen (top-signoff-7, worst 0.394 ns), 57 after
-  the update (top-eco-3, worst 0.424 ns). Long band nets that one
-  buffer drove over up to 142 um missed by up to 0.16 ns; `repair_design`
-  on extracted wires inserts few buffers, so the routed repair now gives
-  the failing nets repeaters at most 80 um apart (79 to 36 misses).
-- Clock slew: 196 ps frozen, 212 ps after the update, on the gated
-  registers of `g_skid[3]`, whose gates and tree buffers stand in one
-  column at x = 113.5 um, away from their registers.
+The top is not signed off in either state. Three of its misses have each
+resisted three fixes aimed at their cause, and stay in signoff/pending
+with their best figures. For clock slew two of the three are one idea,
+buffers among the far registers, tried before and after routing.
+
+| Miss | Best figure | Attempts | What limits it |
+|---|---|---|---|
+| Setup at SS into the ingress and skid clock-gate enables | -24.6 ps frozen (top-signoff-7, 832d2e2), -19.6 ps after the update (top-eco-3, 7042de1) | enable computed from the accept alone, and wide gates cloned (top-route-4); `egr_ready` taken off the gates in RTL (top-route-8, its top did not route); launching registers clocked a tree level earlier (top-route-9, hold buffers landed on the launch path) | about 1 ns of refill and issue decision from `u_spill.pending` across the band, against a gate clock one gated tree (about 100 ps) ahead of its registers |
+| Slew at SS | 36 pins, worst 0.394 ns frozen (top-signoff-7); 57 after the update (top-eco-3) | layer RC fitted to the extraction with a slew margin (top-route-6); routed repair on extracted wires (top-signoff-6); repeaters at most 80 um apart on failing nets (top-signoff-7); buffers among loads across the spill RAM (top-route-11, top-route-12) | nets from a driver east of the low spill RAM to loads in the 8 um channel west of it, routed round the RAM's end |
+| Clock slew at TT (60 ps) | 196.2 ps on 80 pins frozen (top-signoff-7), 212.2 ps after the update (top-eco-3) | leaves of at most 12 sinks over 25 um (top-route-3); buffers among the far registers before global route (top-route-9 to top-route-11, global route failed at the RAM's pin edge); the same in the routed repair (top-route-12, 509 markers left) | the lane-3 skid buffer's registers stand on both sides of the low spill RAM, and the band has no routing margin at the RAM's edges for the wires that would join them |
+
+The common cause of the last two is the floorplan: the spill RAMs split the
+band's middle, and the placer puts part of the lane-3 skid buffer in the
+channel between them. A floorplan that keeps that channel to the RAM's own
+logic is the next step; it was not tried.
+
 - Flat timing fails at SS (-36.0 ps frozen on `egr_ready` to
   `ing_ready_q`, -19.6 ps after the update) and at FF on `egr_data` hold
   (-4.3 and -8.1 ps): its port budgets count from the mean clock arrival
-  over the flat hierarchy's registers, 15 ps later than the top's own.
+  over the flat hierarchy's registers, later than the top's own because
+  the delay line ahead of the top's tree leaves the top's registers 27.5 ps
+  before the lanes' (456.1 against 483.6 ps on placement wires in
+  top-route-7). One attempt (top-route-8) was made.
 - `make signoff` from a clean checkout and release 1.0 are not done.
 
 ## Using the repository
