@@ -268,7 +268,9 @@ ir-sources:
 # FULL SIGN-OFF
 # Both levels in both states, frozen and after the kit update, from a clean
 # checkout to GDS and their hand-off views, then the sign-off command on all
-# four and the project's own checks. It takes hours.
+# four and the project's own checks. It takes hours. The four sign-off runs
+# go side by side in the background, each with its own folder and log, while
+# the own checks run one after another; a run's exit status is read at the end.
 OWN_CHECKS = \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_top" \
@@ -295,10 +297,21 @@ signoff:
 	@$(MAKE) --no-print-directory views LEVEL=gue_top
 	@$(MAKE) --no-print-directory eco-views LEVEL=gue_lane
 	@$(MAKE) --no-print-directory eco-views LEVEL=gue_top
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; pids=""; run=0; \
+	for step in $(SIGNOFF_RUNS); do \
+	  run=$$((run + 1)); \
+	  echo "signoff: $$step, in the background, log in $(SIGNOFF_OUT)/run_$$run.log"; \
+	  sh -c "$$step" > $(SIGNOFF_OUT)/run_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for step in $(OWN_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED $$step"; fi; \
+	done; \
+	run=0; \
+	for pid in $$pids; do \
+	  run=$$((run + 1)); \
+	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED run $$run"; fi; \
+	  echo "signoff: run $$run: $$(tail -n 1 $(SIGNOFF_OUT)/run_$$run.log)"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
