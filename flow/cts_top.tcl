@@ -56,26 +56,26 @@ proc top_register_mean {} {
   return [expr {$sum / $count}]
 }
 
-# One stage measures the delay of a stage, the rest follow at once.
+# Stages go in one at a time, each measured, until one more would leave the
+# top's registers further from the lanes' than they are. A line sized from its
+# first stage alone stopped 27.5 ps short: the first stage also drives the
+# wire to the tree's root, so it read longer than the stages after it.
 set start [top_register_mean]
 set mean $start
-if {$start < $target - 10.0} {
+set step 0.0
+while {$target - $mean > $step / 2} {
+  if {$stages >= 40} {
+    error "cts: the delay line would need more than 40 stages"
+  }
   add_delay_stage
   estimate_parasitics -placement
+  set before $mean
   set mean [top_register_mean]
-  set step [expr {$mean - $start}]
+  set step [expr {$mean - $before}]
   if {$step <= 0} {
     error "cts: a delay stage did not delay the top's registers"
   }
-  set more [expr {int(round(($target - $mean) / $step))}]
-  if {$more > 40} {
-    error "cts: the delay line would need [expr {$more + 1}] stages"
-  }
-  for {set stage 0} {$stage < $more} {incr stage} {
-    add_delay_stage
-  }
-  estimate_parasitics -placement
-  set mean [top_register_mean]
+  puts [format "cts: delay stage %d adds %.1f ps, top's registers at %.1f ps" $stages $step $mean]
 }
 puts [format "cts: lanes' registers at %.1f ps (pins %.1f ps, insertion %.1f ps), top's registers at %.1f ps after %d delay buffers" \
   $target $lane_arrival $insertion $mean $stages]
