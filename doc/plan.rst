@@ -370,7 +370,14 @@ get a short tree of their own from the clock port (a root buffer amid the
 four pins and one buffer beside each pin), and the top's own tree starts
 behind a delay line of ``BUFx4`` stages. The flow sets the line's length
 so that the mean clock arrival at the top's registers equals the lane
-pins' arrival plus the lanes' insertion delay at SS. Top-to-lane paths
+pins' arrival plus the lanes' insertion delay at SS: it adds one stage at
+a time on placement wires, measures the mean again, and stops where one
+more stage would move it further from the lanes' than it stands. The
+first stage adds more than the others (40.8 ps against 25.5 to 25.9 ps on
+the top's placement), since it also drives the wire to the tree's root; a
+line sized from the first stage alone stopped three stages in, 27.5 ps
+before the lanes, and flat timing then missed on ports whose budgets count
+from the mean arrival over the whole hierarchy. Top-to-lane paths
 are then register-to-register hops between registers that see the clock
 at about the same time.
 

@@ -111,14 +111,28 @@ band's middle, and the placer puts part of the lane-3 skid buffer in the
 channel between them. A floorplan that keeps that channel to the RAM's own
 logic is the next step; it was not tried.
 
-- Flat timing fails at SS (-36.0 ps frozen on `egr_ready` to
-  `ing_ready_q`, -19.6 ps after the update) and at FF on `egr_data` hold
-  (-4.3 and -8.1 ps): its port budgets count from the mean clock arrival
-  over the flat hierarchy's registers, later than the top's own because
-  the delay line ahead of the top's tree leaves the top's registers 27.5 ps
-  before the lanes' (456.1 against 483.6 ps on placement wires in
-  top-route-7). One attempt (top-route-8) was made.
-- `make signoff` from a clean checkout and release 1.0 are not done.
+- Flat timing: on top-signoff-7's top it fails at SS (-36.0 ps on
+  `egr_ready` to `ing_ready_q`, -19.6 ps after the update) and at FF on
+  `egr_data` hold (-4.3 and -8.1 ps), since its port budgets count from
+  the mean clock arrival over the whole hierarchy and the delay line ahead
+  of the top's tree left the top's registers 27.5 ps before the lanes'.
+  The line is now built a stage at a time (commit 054127a): on the route
+  of top-route-13 the top's registers stand at 481.7 against 483.6 ps,
+  FF hold passes (+6.5 ps) and the only misses at SS are the clock-gate
+  enables from `u_spill.pending` (-33.6 ps on that unrepaired route),
+  which are the top's own setup miss above. Two attempts (top-route-8,
+  top-route-13).
+- The routed repair failed on top-route-13's route: after one DRT-1231
+  restart its incremental route stayed at 55 markers, so the stage handed
+  on the unrepaired route (129 slew and capacitance misses and setup
+  -33.6 ps on the flow's extraction). Routing the nets that the markers
+  name again, for up to three rounds, left the same 55 (top-route-15, not
+  committed); most name a cell that the repair added, so the next step is
+  to move those cells. top-signoff-7's repaired top stays the best routed
+  database.
+- Release 1.0 is not done. The committed flow (054127a and later) builds a
+  top whose routed repair fails (top-route-13), so a release from it would
+  not stand on the best routed database, which is top-signoff-7's.
 
 ## Using the repository
 
