@@ -37,7 +37,9 @@ the same figures as lane-signoff-3 and lane-eco-1 on commit 208d17b). The
 top is not signed off in either state. Its latest sign-off runs are
 top-signoff-7 (commit 832d2e2), on the route of top-route-7 after its
 routed repair, and top-eco-3 (commit 7042de1), the kit update with repair
-on top-signoff-7's database. Figures come from the runs that runs/runs.rst names, on the
+on top-signoff-7's database. A clean-checkout `make signoff` on commit 054127a
+(clean-signoff-1) repeated the lane's figures; its top is worse than
+top-signoff-7's (see Open). Figures come from the runs that runs/runs.rst names, on the
 commits it gives. Sign-off figures rest on extracted parasitics, but the
 SRAM views are typical only (derated by 10%), so every timing figure that
 involves a macro is an estimate in that sense.
@@ -130,9 +132,19 @@ logic is the next step; it was not tried.
   committed); most name a cell that the repair added, so the next step is
   to move those cells. top-signoff-7's repaired top stays the best routed
   database.
+- `make signoff` ran once from a clean checkout (clean-signoff-1, commit
+  054127a, 4.5 hours to the views of both levels in both states, then the
+  four sign-off runs side by side). The lane gives SIGNOFF PASS in both
+  states with the figures above. The top's routed repair failed there too
+  (65 markers), so its top is the unrepaired route: setup -31.1 ps, 124
+  slew misses at SS, clock slew 139.1 ps at TT on 107 pins, and port
+  register skew 65.7 ps against 58.8 ps on 5 of 699 port registers (which
+  top-signoff-7 passes); its ECO -71.0 ps. Flat timing fails at SS only,
+  on the same enable paths. Every other own check passes.
 - Release 1.0 is not done. The committed flow (054127a and later) builds a
-  top whose routed repair fails (top-route-13), so a release from it would
-  not stand on the best routed database, which is top-signoff-7's.
+  top whose routed repair fails (top-route-13, clean-signoff-1), so a
+  release from it would not stand on the best routed database, which is
+  top-signoff-7's. `signoff run --release` was not run.
 
 ## Using the repository
 
