@@ -268,9 +268,11 @@ ir-sources:
 # FULL SIGN-OFF
 # Both levels in both states, frozen and after the kit update, from a clean
 # checkout to GDS and their hand-off views, then the sign-off command on all
-# four and the project's own checks. It takes hours. The four sign-off runs
-# go side by side in the background, each with its own folder and log, while
-# the own checks run one after another; a run's exit status is read at the end.
+# four and the project's own checks. It takes hours. The sign-off runs go in
+# the background, each with its own folder and log: the lane's two states
+# first, since a top's run judges the lane's GDS only once the lane's own
+# run has (its levels check, and the lanes' power with it), then the top's
+# two side by side with the own checks, which run one after another.
 OWN_CHECKS = \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_top" \
@@ -286,10 +288,11 @@ OWN_CHECKS = \
     FLAT_TOP_SPEF=$(BUILD_DIR)/gue_top_eco/6_final.spef FLAT_LANE_SPEF=$(BUILD_DIR)/gue_lane_eco/6_final.spef" \
   "$(MAKE) --no-print-directory banned-cells" \
   "$(MAKE) --no-print-directory own-check-faults"
-SIGNOFF_RUNS = \
+SIGNOFF_LANE_RUNS = \
   "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --out $(SIGNOFF_OUT)/gue_lane" \
+  "env -u GUE_TEST_PINS signoff run signoff/gue_lane_eco.toml --out $(SIGNOFF_OUT)/gue_lane_eco"
+SIGNOFF_TOP_RUNS = \
   "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --out $(SIGNOFF_OUT)/gue_top" \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_lane_eco.toml --out $(SIGNOFF_OUT)/gue_lane_eco" \
   "env -u GUE_TEST_PINS signoff run signoff/gue_top_eco.toml --out $(SIGNOFF_OUT)/gue_top_eco"
 
 signoff:
@@ -297,22 +300,30 @@ signoff:
 	@$(MAKE) --no-print-directory views LEVEL=gue_top
 	@$(MAKE) --no-print-directory eco-views LEVEL=gue_lane
 	@$(MAKE) --no-print-directory eco-views LEVEL=gue_top
-	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; pids=""; run=0; \
-	for step in $(SIGNOFF_RUNS); do \
-	  run=$$((run + 1)); \
-	  echo "signoff: $$step, in the background, log in $(SIGNOFF_OUT)/run_$$run.log"; \
-	  sh -c "$$step" > $(SIGNOFF_OUT)/run_$$run.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	start_runs() { \
+	  pids=""; \
+	  for step in "$$@"; do \
+	    run=$$((run + 1)); \
+	    echo "signoff: $$step, in the background, log in $(SIGNOFF_OUT)/run_$$run.log"; \
+	    sh -c "$$step" > $(SIGNOFF_OUT)/run_$$run.log 2>&1 & pids="$$pids $$run:$$!"; \
+	  done; \
+	}; \
+	wait_runs() { \
+	  for entry in $$pids; do \
+	    if wait $${entry#*:}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED run $${entry%%:*}"; fi; \
+	    echo "signoff: run $${entry%%:*}: $$(tail -n 1 $(SIGNOFF_OUT)/run_$${entry%%:*}.log)"; \
+	  done; \
+	}; \
+	run=0; \
+	start_runs $(SIGNOFF_LANE_RUNS); \
+	wait_runs; \
+	start_runs $(SIGNOFF_TOP_RUNS); \
 	for step in $(OWN_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED $$step"; fi; \
 	done; \
-	run=0; \
-	for pid in $$pids; do \
-	  run=$$((run + 1)); \
-	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED run $$run"; fi; \
-	  echo "signoff: run $$run: $$(tail -n 1 $(SIGNOFF_OUT)/run_$$run.log)"; \
-	done; \
+	wait_runs; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

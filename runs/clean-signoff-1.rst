@@ -60,5 +60,21 @@ This run is not release 1.0: its top is the unrepaired route, worse than
 ``top-signoff-7``'s repaired top in setup and slew, and a release goes on
 from the best routed database.
 
-When this record was written the two top runs were still in their layout
-and mutant checks, so their verdict lines and DRC are not given here.
+The verdicts::
+
+  SIGNOFF PASS gue_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL gue_top (not signed off): 24 passed; failed: levels, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gue_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL gue_top_eco (not signed off): 24 passed; failed: frozen, levels, record; open: slack, clocks, electrical; not applicable: lock, antenna, rebuilt, faults
+  signoff: 12 passed, 4 failed
+
+DRC, LVS, mutants, equivalence and the gate-level bench pass at the top in
+both states. Two failures come from ``make signoff`` itself: with all four
+runs side by side, each top run judged the lane's GDS before the lane's
+own run had (``levels``: "gue_lane: no run of its own has judged this
+GDS"), and its power then left the lanes out (``record``: 40.0 mW against
+the recorded 184.7 mW). The target now runs the lane's two states first
+and the tops after them. ``record`` also fails on the ECO's setup (-71.0
+against -19.6 ps recorded), and ``frozen`` on the ECO, since this
+frozen top is another route than the one whose moved cells the ECO
+configuration lists.
