@@ -140,7 +140,10 @@ logic is the next step; it was not tried.
   slew misses at SS, clock slew 139.1 ps at TT on 107 pins, and port
   register skew 65.7 ps against 58.8 ps on 5 of 699 port registers (which
   top-signoff-7 passes); its ECO -71.0 ps. Flat timing fails at SS only,
-  on the same enable paths. Every other own check passes.
+  on the same enable paths. Every other own check passes. Its top runs
+  also failed `levels` and `record` because the target ran them beside the
+  lane's run instead of after it; the target now runs the lane first
+  (commit 6f4eb95, not yet run from a clean checkout).
 - Release 1.0 is not done. The committed flow (054127a and later) builds a
   top whose routed repair fails (top-route-13, clean-signoff-1), so a
   release from it would not stand on the best routed database, which is
