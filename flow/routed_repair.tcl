@@ -203,31 +203,184 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
       $net setNonDefaultRule NULL
     }
   }
-  set attempt 0
-  while {[catch {tee -file $reports/repair_route.log [list detailed_route -output_drc $reports/repair_drc.rpt \
-      -droute_end_iter $::env(ROUTED_REPAIR_ITERATIONS) -verbose 1]} message]} {
-    set log [open $reports/repair_route.log]
-    set text [read $log]
-    close $log
-    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $text -> inst_name] || [incr attempt] > 5} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "repair: DRT-1231 names $inst_name, which the database does not hold"
-    }
-    set nets 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr nets
+  # The router names each pin without an access point in its log; the nets
+  # of every cell so named are routed again, and the router starts over.
+  proc route_incrementally {block reports} {
+    set attempt 0
+    while {[catch {tee -file $reports/repair_route.log [list detailed_route -output_drc $reports/repair_drc.rpt \
+        -droute_end_iter $::env(ROUTED_REPAIR_ITERATIONS) -verbose 1]} message]} {
+      set log [open $reports/repair_route.log]
+      set text [read $log]
+      close $log
+      set names [lmap {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $text] {set name}]
+      if {[llength $names] == 0 || [incr attempt] > 5} {
+        error $message
+      }
+      foreach inst_name [lsort -unique $names] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+          error "repair: DRT-1231 names $inst_name, which the database does not hold"
+        }
+        set nets 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+          }
+        }
+        puts "repair: DRT-1231 at $inst_name, its $nets routed nets are routed again"
       }
     }
-    puts "repair: DRT-1231 at $inst_name, its $nets routed nets are routed again"
+  }
+
+  # Markers that stay to the router's last pass stand mostly between a cell
+  # that the repair added or resized and a kept wire: on one route of the
+  # top 45 of 55 did, and routing the named nets again left the same 55.
+  # In a first round the changed cells that the markers name, or that sit on
+  # the nets they name, are legalized again with twice the padding, every
+  # other cell held, and the nets on their pins and those the markers name
+  # are routed again. Markers left after that undo the repair there: the
+  # buffers that the repair added at them are removed and the cells that it
+  # resized get their routed master back, since the route before the repair
+  # was clean at those places. Sign-off then judges what the repair kept.
+  proc marker_sources {reports} {
+    set drc [open $reports/repair_drc.rpt]
+    set text [read $drc]
+    close $drc
+    set nets {}
+    set insts {}
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          dict set insts $name 1
+        }
+      }
+    }
+    set markers [regexp -all -line {^violation type:} $text]
+    set sourced [regexp -all -line {^\s*srcs:} $text]
+    if {$sourced != $markers} {
+      error "repair: read sources of $sourced of the $markers markers in repair_drc.rpt"
+    }
+    return [list $markers [dict keys $nets] [dict keys $insts]]
+  }
+  proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    return $net
+  }
+  proc find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    return $inst
+  }
+  proc routed_nets_of {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend names [$net getName]
+      }
+    }
+    return $names
+  }
+  set round 0
+  while {1} {
+    route_incrementally $block $reports
+    lassign [marker_sources $reports] markers net_names inst_names
+    if {$markers == 0 || $round >= 2} {
+      break
+    }
+    incr round
+    # The changed cells at the markers.
+    set at {}
+    foreach name $inst_names {
+      set inst [find_inst $block $name]
+      if {$inst ne "NULL" && [dict exists $changed_names [$inst getName]]} {
+        dict set at [$inst getName] $inst
+      }
+    }
+    foreach name $net_names {
+      set net [find_net $block $name]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+          dict set at [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    set reroute [dict create]
+    foreach name $net_names {
+      set net [find_net $block $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+    foreach inst [dict values $at] {
+      foreach name [routed_nets_of $inst] {
+        dict set reroute $name 1
+      }
+    }
+    global_route -start_incremental
+    set placing {}
+    if {$round == 1} {
+      set placing [dict values $at]
+      set action "places [llength $placing] changed cells again with padding 4"
+    } else {
+      set removed {}
+      set restored 0
+      foreach inst [dict values $at] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+          lappend removed [sta::find_instance $name]
+        } else {
+          replace_cell [sta::find_instance $name] [sta::find_liberty_cell [dict get $masters $name]]
+          lappend placing $inst
+          incr restored
+        }
+      }
+      if {[llength $removed] > 0} {
+        remove_buffers $removed
+      }
+      set action "removes [llength $removed] added buffers and gives $restored resized cells their routed master back"
+    }
+    if {[llength $placing] > 0} {
+      set held {}
+      foreach inst [$block getInsts] {
+        if {[lsearch -exact $placing $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+        }
+      }
+      if {$round == 1} {
+        set_placement_padding -instances [lmap inst $placing {sta::find_instance [$inst getName]}] -left 4 -right 4
+      }
+      detailed_placement
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    set count 0
+    foreach name [dict keys $reroute] {
+      set net [find_net $block $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    global_route -end_incremental
+    puts "repair: $markers markers left; round $round $action, and routes $count nets again"
   }
 
   # A route that ends with markers is not kept: the stage then hands on the
