@@ -239,14 +239,15 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
 
   # Markers that stay to the router's last pass stand mostly between a cell
   # that the repair added or resized and a kept wire: on one route of the
-  # top 45 of 55 did, and routing the named nets again left the same 55.
-  # In a first round the changed cells that the markers name, or that sit on
-  # the nets they name, are legalized again with twice the padding, every
-  # other cell held, and the nets on their pins and those the markers name
-  # are routed again. Markers left after that undo the repair there: the
-  # buffers that the repair added at them are removed and the cells that it
-  # resized get their routed master back, since the route before the repair
-  # was clean at those places. Sign-off then judges what the repair kept.
+  # top 45 of 55 did. Routing the nets that they name again left the same
+  # 55 (top-route-15), and so did placing the changed cells at them again
+  # with twice the padding (top-route-16). Markers left after the route
+  # therefore undo the repair there: the buffers that the repair added on
+  # the nets that the markers name are removed and the cells that it resized
+  # get their routed master back, since the route before the repair was
+  # clean at those places; those nets are routed again, once. Sign-off then
+  # judges what the repair kept. An error in that step hands on the
+  # unrepaired route, as markers do.
   proc marker_sources {reports} {
     set drc [open $reports/repair_drc.rpt]
     set text [read $drc]
@@ -293,14 +294,9 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
     }
     return $names
   }
-  set round 0
-  while {1} {
-    route_incrementally $block $reports
-    lassign [marker_sources $reports] markers net_names inst_names
-    if {$markers == 0 || $round >= 2} {
-      break
-    }
-    incr round
+  route_incrementally $block $reports
+  lassign [marker_sources $reports] markers net_names inst_names
+  if {$markers > 0 && [catch {
     # The changed cells at the markers.
     set at {}
     foreach name $inst_names {
@@ -333,38 +329,38 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
       }
     }
     global_route -start_incremental
-    set placing {}
-    if {$round == 1} {
-      set placing [dict values $at]
-      set action "places [llength $placing] changed cells again with padding 4"
-    } else {
-      set removed {}
-      set restored 0
-      foreach inst [dict values $at] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-          lappend removed [sta::find_instance $name]
-        } else {
-          replace_cell [sta::find_instance $name] [sta::find_liberty_cell [dict get $masters $name]]
-          lappend placing $inst
-          incr restored
+    set removed {}
+    set restored {}
+    foreach inst [dict values $at] {
+      set name [$inst getName]
+      if {![dict exists $masters $name]} {
+        set sta_inst [sta::find_instance $name]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+          error "repair: the added cell $name is not in the timing graph"
         }
+        lappend removed $sta_inst
+      } else {
+        replace_cell [sta::find_instance $name] [dict get $masters $name]
+        lappend restored $inst
       }
-      if {[llength $removed] > 0} {
-        remove_buffers $removed
-      }
-      set action "removes [llength $removed] added buffers and gives $restored resized cells their routed master back"
     }
-    if {[llength $placing] > 0} {
+    set count_before [llength [$block getInsts]]
+    if {[llength $removed] > 0} {
+      # remove_buffers takes one instance per argument; with none it would
+      # remove every buffer of the design.
+      remove_buffers {*}$removed
+    }
+    set gone [expr {$count_before - [llength [$block getInsts]]}]
+    if {$gone != [llength $removed]} {
+      error "repair: [llength $removed] added buffers at the markers were to be removed, $gone were"
+    }
+    if {[llength $restored] > 0} {
       set held {}
       foreach inst [$block getInsts] {
-        if {[lsearch -exact $placing $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[lsearch -exact $restored $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
           $inst setPlacementStatus LOCKED
           lappend held $inst
         }
-      }
-      if {$round == 1} {
-        set_placement_padding -instances [lmap inst $placing {sta::find_instance [$inst getName]}] -left 4 -right 4
       }
       detailed_placement
       foreach inst $held {
@@ -380,7 +376,12 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
       }
     }
     global_route -end_incremental
-    puts "repair: $markers markers left; round $round $action, and routes $count nets again"
+    puts "repair: $markers markers left; the repair is undone there: [llength $removed] added buffers removed, [llength $restored] resized cells back to their routed master, $count nets routed again"
+    route_incrementally $block $reports
+  } message]} {
+    puts "repair: FAILED, undoing the repair at the $markers markers stopped: $message; the routed database is handed on unrepaired"
+    file copy -force $out/6_final.odb $out/6_repaired.odb
+    exit
   }
 
   # A route that ends with markers is not kept: the stage then hands on the
