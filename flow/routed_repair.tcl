@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/names.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/repair_route.tcl
 set_thread_count $::env(THREADS)
 set out $::env(LEVEL_DIR)
 set reports $out/reports
@@ -23,6 +24,8 @@ source $::env(RC_SCRIPT)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
+# What an earlier run of this stage left for flow/routed_undo.tcl.
+file delete -force $reports/repair_undo.tcl $out/6_repair_markers.odb $out/6_repaired.odb
 
 # EXTRACTED WIRES
 # On long nets with many loads the global route's estimate read half the
@@ -203,101 +206,14 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
       $net setNonDefaultRule NULL
     }
   }
-  # The router names each pin without an access point in its log; the nets
-  # of every cell so named are routed again, and the router starts over.
-  proc route_incrementally {block reports} {
-    set attempt 0
-    while {[catch {tee -file $reports/repair_route.log [list detailed_route -output_drc $reports/repair_drc.rpt \
-        -droute_end_iter $::env(ROUTED_REPAIR_ITERATIONS) -verbose 1]} message]} {
-      set log [open $reports/repair_route.log]
-      set text [read $log]
-      close $log
-      set names [lmap {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $text] {set name}]
-      if {[llength $names] == 0 || [incr attempt] > 5} {
-        error $message
-      }
-      foreach inst_name [lsort -unique $names] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-          error "repair: DRT-1231 names $inst_name, which the database does not hold"
-        }
-        set nets 0
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr nets
-          }
-        }
-        puts "repair: DRT-1231 at $inst_name, its $nets routed nets are routed again"
-      }
-    }
-  }
-
-  # Markers that stay to the router's last pass stand mostly between a cell
-  # that the repair added or resized and a kept wire: on one route of the
-  # top 45 of 55 did. Routing the nets that they name again left the same
-  # 55 (top-route-15), and so did placing the changed cells at them again
-  # with twice the padding (top-route-16). Markers left after the route
-  # therefore undo the repair there: the buffers that the repair added on
-  # the nets that the markers name are removed and the cells that it resized
-  # get their routed master back, since the route before the repair was
-  # clean at those places; those nets are routed again, once. Sign-off then
-  # judges what the repair kept. An error in that step hands on the
-  # unrepaired route, as markers do.
-  proc marker_sources {reports} {
-    set drc [open $reports/repair_drc.rpt]
-    set text [read $drc]
-    close $drc
-    set nets {}
-    set insts {}
-    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set nets $name 1
-        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-          dict set insts $name 1
-        }
-      }
-    }
-    set markers [regexp -all -line {^violation type:} $text]
-    set sourced [regexp -all -line {^\s*srcs:} $text]
-    if {$sourced != $markers} {
-      error "repair: read sources of $sourced of the $markers markers in repair_drc.rpt"
-    }
-    return [list $markers [dict keys $nets] [dict keys $insts]]
-  }
-  proc find_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    return $net
-  }
-  proc find_inst {block name} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    return $inst
-  }
-  proc routed_nets_of {inst} {
-    set names {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend names [$net getName]
-      }
-    }
-    return $names
-  }
   route_incrementally $block $reports
   lassign [marker_sources $reports] markers net_names inst_names
-  if {$markers > 0 && [catch {
-    # The changed cells at the markers.
+  # Markers that stay to the router's last pass are undone in a session of
+  # its own (flow/routed_undo.tcl): on top-route-16's route a second global
+  # route in this one stopped on GRT-0703.
+  if {$markers > 0} {
+    # The changed cells at the markers: those that a marker names, and
+    # those on the nets that it names.
     set at {}
     foreach name $inst_names {
       set inst [find_inst $block $name]
@@ -323,75 +239,28 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
         dict set reroute [$net getName] 1
       }
     }
-    foreach inst [dict values $at] {
-      foreach name [routed_nets_of $inst] {
-        dict set reroute $name 1
-      }
-    }
-    global_route -start_incremental
     set removed {}
     set restored {}
     foreach inst [dict values $at] {
       set name [$inst getName]
+      foreach net_name [routed_nets_of $inst] {
+        dict set reroute $net_name 1
+      }
       if {![dict exists $masters $name]} {
-        set sta_inst [sta::find_instance $name]
-        if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-          error "repair: the added cell $name is not in the timing graph"
-        }
-        lappend removed $sta_inst
+        lappend removed $name
       } else {
-        replace_cell [sta::find_instance $name] [dict get $masters $name]
-        lappend restored $inst
+        lappend restored $name [dict get $masters $name]
       }
     }
-    set count_before [llength [$block getInsts]]
-    if {[llength $removed] > 0} {
-      # remove_buffers takes one instance per argument; with none it would
-      # remove every buffer of the design.
-      remove_buffers {*}$removed
-    }
-    set gone [expr {$count_before - [llength [$block getInsts]]}]
-    if {$gone != [llength $removed]} {
-      error "repair: [llength $removed] added buffers at the markers were to be removed, $gone were"
-    }
-    if {[llength $restored] > 0} {
-      set held {}
-      foreach inst [$block getInsts] {
-        if {[lsearch -exact $restored $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus LOCKED
-          lappend held $inst
-        }
-      }
-      detailed_placement
-      foreach inst $held {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    set count 0
-    foreach name [dict keys $reroute] {
-      set net [find_net $block $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    global_route -end_incremental
-    puts "repair: $markers markers left; the repair is undone there: [llength $removed] added buffers removed, [llength $restored] resized cells back to their routed master, $count nets routed again"
-    route_incrementally $block $reports
-  } message]} {
-    puts "repair: FAILED, undoing the repair at the $markers markers stopped: $message; the routed database is handed on unrepaired"
-    file copy -force $out/6_final.odb $out/6_repaired.odb
-    exit
-  }
-
-  # A route that ends with markers is not kept: the stage then hands on the
-  # unrepaired database, and says so, and sign-off sees the misses.
-  set drc [open $reports/repair_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $drc]]
-  close $drc
-  if {$markers > 0} {
-    puts "repair: FAILED, the incremental route ended with $markers markers; the routed database is handed on unrepaired"
-    file copy -force $out/6_final.odb $out/6_repaired.odb
+    set undo [open $reports/repair_undo.tcl w]
+    puts $undo "# Written by flow/routed_repair.tcl: what flow/routed_undo.tcl undoes."
+    puts $undo [list set undo_markers $markers]
+    puts $undo [list set undo_removed $removed]
+    puts $undo [list set undo_restored $restored]
+    puts $undo [list set undo_nets [dict keys $reroute]]
+    close $undo
+    write_db $out/6_repair_markers.odb
+    puts "repair: $markers markers left; [llength $removed] added buffers and [expr {[llength $restored] / 2}] resized cells at them are undone in a session of its own"
     exit
   }
 
