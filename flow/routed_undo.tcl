@@ -59,11 +59,11 @@ if {[catch {
   global_route -start_incremental
   set removed {}
   foreach name $undo_removed {
-    set sta_inst [sta::find_instance $name]
-    if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-      error "the added cell $name is not in the timing graph"
+    set inst [find_inst $block $name]
+    if {$inst eq "NULL"} {
+      error "the added cell $name is not in the database"
     }
-    lappend removed $sta_inst
+    lappend removed $inst
   }
   set restored {}
   foreach {name master_name} $undo_restored {
@@ -77,15 +77,54 @@ if {[catch {
     }
     lappend restored $inst
   }
-  set count_before [llength [$block getInsts]]
-  if {[llength $removed] > 0} {
-    # remove_buffers takes one instance per argument; with none it would
-    # remove every buffer of the design.
-    remove_buffers {*}$removed
-  }
-  set gone [expr {$count_before - [llength [$block getInsts]]}]
-  if {$gone != [llength $removed]} {
-    error "[llength $removed] added buffers at the markers were to be removed, $gone were"
+  # An added buffer is taken out in the database: its loads go back to the
+  # net that drives it, and it and its output net are deleted. The
+  # resizer's remove_buffers joins the two nets' global routes at the
+  # buffer's pins and stopped there on GRT-0703, since a route read back
+  # from the database need not end at a pin.
+  foreach inst $removed {
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+      error "the added cell $name is not a buffer"
+    }
+    set in_net [[lindex $inputs 0] getNet]
+    set out_net [[lindex $outputs 0] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+      error "the added buffer $name has an open pin"
+    }
+    if {[llength [$out_net getBTerms]] > 0} {
+      error "the added buffer $name drives a port"
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      error "the added cell $name is an inverter"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    [lindex $inputs 0] disconnect
+    [lindex $outputs 0] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    lappend undo_nets [$in_net getName]
+    odb::dbNet_destroy $out_net
+    odb::dbInst_destroy $inst
   }
   if {[llength $restored] > 0} {
     set held {}
