@@ -165,3 +165,105 @@ check_placement -verbose
 global_connect
 check_supplies
 write_db $out/6_repaired.odb
+
+# SIZING AFTER THE UNDO
+# The buffers taken out at the markers were partly the repair's long-net
+# repeaters, and on top-route-13's route setup came out 25 ps worse than
+# the repair's own reading of the unrepaired route (-59.1 against -33.6 ps,
+# top-route-17). Setup is therefore repaired once more on the extracted
+# undone route, by sizing and pin swaps only, so that no buffer lands at
+# the markers again. The cells that change are legalized with every other
+# cell held and their nets routed again. If that route leaves markers, the
+# undone route written above is what the stage hands on.
+set ::env(EXTRACT_DB) $out/6_repaired.odb
+set ::env(EXTRACT_SPEF) $reports/undone_extracted.spef
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl \
+  > $reports/undone_extract.log 2>@1
+foreach corner {SS FF} {
+  read_spef -corner $corner $reports/undone_extracted.spef
+}
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "undo: setup WNS %.1f ps, hold WNS %.1f ps on the extracted undone route" $setup $hold]
+if {$setup >= 0} {
+  exit
+}
+if {[catch {
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "sizeup,swap" -skip_last_gasp
+  set sized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "sizing added the cell $name"
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend sized $inst
+    }
+  }
+  # A pin swap changes no master but moves nets between the cell's pins.
+  set swapped {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {SIGNAL CLOCK}
+        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set swapped $name 1
+    }
+  }
+  if {[llength $sized] == 0 && [dict size $swapped] == 0} {
+    error "sizing changed no cell"
+  }
+  if {[llength $sized] > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $sized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets $swapped
+  foreach inst $sized {
+    foreach name [routed_nets_of $inst] {
+      dict set nets $name 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [find_net $block $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts [format "undo: sizing changed %d cells and swapped pins on %d nets (setup WNS %.1f ps on the extracted wires), %d nets routed again" \
+    [llength $sized] [dict size $swapped] [expr {[sta::worst_slack_cmd max] * 1e12}] [dict size $nets]]
+  route_incrementally $block $reports
+  lassign [marker_sources $reports] markers net_names inst_names
+  if {$markers > 0} {
+    error "the route after sizing ended with $markers markers"
+  }
+} message]} {
+  puts "undo: the sizing step is not kept ($message); the undone route is handed on"
+  exit
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+write_db $out/6_repaired.odb
