@@ -83,3 +83,30 @@ proc routed_nets_of {inst} {
   }
   return $names
 }
+
+# A net's pins, as instance/pin names, to find nets whose pins changed.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+# Legalizes the cells given, every other placed cell held where it is.
+proc legalize_only {block insts} {
+  if {[llength $insts] == 0} {
+    return
+  }
+  set moving {}
+  foreach inst $insts {
+    dict set moving $inst 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -107,9 +107,6 @@ if {$::env(ROUTED_REPAIR) && ($slew_misses > 0 || $setup < 0 || $hold < 0)} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-  }
   set pins_before {}
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]

@@ -126,19 +126,7 @@ if {[catch {
     odb::dbNet_destroy $out_net
     odb::dbInst_destroy $inst
   }
-  if {[llength $restored] > 0} {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $restored $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  legalize_only $block $restored
   set count 0
   foreach name $undo_nets {
     set net [find_net $block $name]
@@ -194,14 +182,18 @@ if {[catch {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-  }
   set pins_before {}
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
+  # The resizer judges each change on the global route's parasitics: with
+  # only the extraction read, a changed net had no parasitics at all, and
+  # the repair stopped after one cell on a reading 90 ps too good
+  # (top-route-18). The global route's estimate read -118.6 ps where the
+  # extraction read -59.1 ps, so it repairs with margin to spare.
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  puts [format "undo: setup WNS %.1f ps on the global route's parasitics" [expr {[sta::worst_slack_cmd max] * 1e12}]]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "sizeup,swap" -skip_last_gasp
   set sized {}
   foreach inst [$block getInsts] {
@@ -225,19 +217,7 @@ if {[catch {
   if {[llength $sized] == 0 && [dict size $swapped] == 0} {
     error "sizing changed no cell"
   }
-  if {[llength $sized] > 0} {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $sized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  legalize_only $block $sized
   set nets $swapped
   foreach inst $sized {
     foreach name [routed_nets_of $inst] {
@@ -251,7 +231,7 @@ if {[catch {
     }
   }
   global_route -end_incremental
-  puts [format "undo: sizing changed %d cells and swapped pins on %d nets (setup WNS %.1f ps on the extracted wires), %d nets routed again" \
+  puts [format "undo: sizing changed %d cells and swapped pins on %d nets (setup WNS %.1f ps on the global route), %d nets routed again" \
     [llength $sized] [dict size $swapped] [expr {[sta::worst_slack_cmd max] * 1e12}] [dict size $nets]]
   route_incrementally $block $reports
   lassign [marker_sources $reports] markers net_names inst_names
