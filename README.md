@@ -124,30 +124,39 @@ logic is the next step; it was not tried.
   enables from `u_spill.pending` (-33.6 ps on that unrepaired route),
   which are the top's own setup miss above. Two attempts (top-route-8,
   top-route-13).
-- The routed repair failed on top-route-13's route: after one DRT-1231
-  restart its incremental route stayed at 55 markers, so the stage handed
-  on the unrepaired route (129 slew and capacitance misses and setup
-  -33.6 ps on the flow's extraction). Routing the nets that the markers
-  name again, for up to three rounds, left the same 55 (top-route-15, not
-  committed); most name a cell that the repair added, so the next step is
-  to move those cells. top-signoff-7's repaired top stays the best routed
-  database.
-- `make signoff` ran once from a clean checkout (clean-signoff-1, commit
-  054127a, 4.5 hours to the views of both levels in both states, then the
-  four sign-off runs side by side). The lane gives SIGNOFF PASS in both
-  states with the figures above. The top's routed repair failed there too
-  (65 markers), so its top is the unrepaired route: setup -31.1 ps, 124
-  slew misses at SS, clock slew 139.1 ps at TT on 107 pins, and port
-  register skew 65.7 ps against 58.8 ps on 5 of 699 port registers (which
-  top-signoff-7 passes); its ECO -71.0 ps. Flat timing fails at SS only,
-  on the same enable paths. Every other own check passes. Its top runs
-  also failed `levels` and `record` because the target ran them beside the
-  lane's run instead of after it; the target now runs the lane first
-  (commit 6f4eb95, not yet run from a clean checkout).
-- Release 1.0 is not done. The committed flow (054127a and later) builds a
-  top whose routed repair fails (top-route-13, clean-signoff-1), so a
-  release from it would not stand on the best routed database, which is
-  top-signoff-7's. `signoff run --release` was not run.
+- The routed repair on the delay line's route (top-route-13 and the
+  clean runs) left 54 to 65 markers on the nets of cells that it had
+  added, and handed on the unrepaired route. Routing those nets again
+  (top-route-15) and placing those cells again with twice the padding
+  (top-route-16) left the same 55. The stage now undoes the repair at
+  leftover markers in a session of its own (commits cc88544 to bcdbce3:
+  35 added buffers taken out, one cell back to its routed master, 68 nets
+  routed again) and the route ends clean; that cost setup (-59.1 ps,
+  top-route-17). Setup is then repaired once more by sizing and pin swaps
+  only. Judged on the extraction alone, whose changed nets had no
+  parasitics, that step stopped after one cell (-49.7 ps, top-route-18);
+  judged on the global route's parasitics it changed 29 cells and routed
+  clean, and sign-off timing read **setup +28.2 ps at SS** and hold
+  +10.1 ps (top-route-19, commit 9565835), 60 slew misses and clock slew
+  134.1 ps on 107 pins. These are partial `signoff run --only timing`
+  runs on a route assembled from several commits, not a make build; the
+  committed session runs again on the same database as top-route-20.
+- `make signoff` from a clean checkout: clean-signoff-1 (commit 054127a)
+  repeated the lane's figures, and its top was the unrepaired route
+  (setup -31.1 ps, 124 slew misses, clock slew 139.1 ps on 107 pins, port
+  register skew 65.7 ps on 5 of 699 port registers, its ECO -71.0 ps);
+  its top runs also failed `levels` and `record` because the target ran
+  them beside the lane's run (fixed in 6f4eb95). clean-signoff-2 started
+  from an empty build folder at cc88544; when its top's route had ended,
+  the checkout was moved to eef827f (only the routed repair's scripts
+  differ) and `make signoff` ran again in the same folder, where every
+  earlier stage was kept by its inputs. It therefore has the sizing step
+  of top-route-18, not that of 9565835, and it is not a single
+  clean-checkout run. Its results are in runs/clean-signoff-2.rst when it
+  has ended.
+- Release 1.0 is not done and `signoff run --release` was not run: no
+  clean-checkout `make signoff` of the current flow has run yet, and the
+  top is not signed off.
 
 ## Using the repository
 
