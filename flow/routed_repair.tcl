@@ -25,7 +25,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 # What an earlier run of this stage left for flow/routed_undo.tcl.
-file delete -force $reports/repair_undo.tcl $out/6_repair_markers.odb $out/6_repaired.odb
+file delete -force $reports/repair_undo.tcl $reports/repair_size.todo $out/6_repair_markers.odb $out/6_repaired.odb
 
 # EXTRACTED WIRES
 # On long nets with many loads the global route's estimate read half the
