@@ -139,8 +139,12 @@ logic is the next step; it was not tried.
   clean, and sign-off timing read **setup +28.2 ps at SS** and hold
   +10.1 ps (top-route-19, commit 9565835), 60 slew misses and clock slew
   134.1 ps on 107 pins. These are partial `signoff run --only timing`
-  runs on a route assembled from several commits, not a make build; the
-  committed session runs again on the same database as top-route-20.
+  runs on a route assembled from several commits, not a make build. In
+  the undo's own session the global route's estimate read +174.7 ps and
+  nothing was sized (top-route-20), so the sizing now runs in a session of
+  its own (`flow/routed_size.tcl`, commit 9c1d6fa), which repeated
+  top-route-19's figures on the same database (top-route-21). No
+  clean-checkout `make signoff` of 9c1d6fa has run yet.
 - `make signoff` from a clean checkout: clean-signoff-1 (commit 054127a)
   repeated the lane's figures, and its top was the unrepaired route
   (setup -31.1 ps, 124 slew misses, clock slew 139.1 ps on 107 pins, port
