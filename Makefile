@@ -288,6 +288,7 @@ OWN_CHECKS = \
     FLAT_TOP_NETLIST=$(BUILD_DIR)/gue_top_eco/6_final.v FLAT_LANE_NETLIST=$(BUILD_DIR)/gue_lane_eco/6_final.v \
     FLAT_TOP_SPEF=$(BUILD_DIR)/gue_top_eco/6_final.spef FLAT_LANE_SPEF=$(BUILD_DIR)/gue_lane_eco/6_final.spef" \
   "$(MAKE) --no-print-directory banned-cells" \
+  "$(MAKE) --no-print-directory macro-placement" \
   "$(MAKE) --no-print-directory own-check-faults"
 SIGNOFF_LANE_RUNS = \
   "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --out $(SIGNOFF_OUT)/gue_lane" \

@@ -95,3 +95,23 @@ banned-cells: kit-eco
 	exit $$status
 
 .PHONY: kit-eco eco eco-gds eco-abstract eco-views lane-eco-views lane-eco-gds banned-cells
+
+# MACRO PLACEMENT
+# The top's ECO may move the standard cells that its repair resizes, so its
+# sign-off configuration holds outline and pins, and this check holds every
+# macro and lane instance of both levels to its frozen place, orientation
+# and status.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+MACRO_MASTERS = $(subst $(space),$(comma),gue_lane $(strip $(MACRO_NAMES)))
+
+macro-placement:
+	@status=0; \
+	for level in gue_lane gue_top; do \
+	  python3 scripts/check_macros.py $(BUILD_DIR)/$$level/6_final.def $(BUILD_DIR)/$${level}_eco/6_final.def \
+	    $(MACRO_MASTERS) || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: macro-placement

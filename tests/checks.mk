@@ -31,12 +31,15 @@ scan-shift:
 .PHONY: scan-shift
 
 # OWN CHECKS ON BAD INPUTS
-# The chain trace must fail on a database with one chain cut, and the
-# banned-cell count on one with a banned inverter planted.
+# The chain trace must fail on a database with one chain cut, the
+# banned-cell count on one with a banned inverter planted, and the macro
+# placement check on an ECO'd DEF with one lane moved by a site.
 FAULT_DIR ?= $(BUILD_DIR)/own_check_faults
 FAULT_TOP_DB ?= $(BUILD_DIR)/gue_top/6_final.odb
 FAULT_LANE_DB ?= $(BUILD_DIR)/gue_lane/final.odb
 FAULT_TOP_NETLIST ?= $(BUILD_DIR)/gue_top/6_final.v
+FAULT_FROZEN_DEF ?= $(BUILD_DIR)/gue_top/6_final.def
+FAULT_ECO_DEF ?= $(BUILD_DIR)/gue_top_eco/6_final.def
 
 own-check-faults: kit-eco
 	@mkdir -p $(FAULT_DIR)
@@ -56,6 +59,11 @@ own-check-faults: kit-eco
 	@if python3 tests/scan_shift/trace_chains.py gue_top $(FAULT_DIR)/ungated.v $(LANE_NETLIST) > $(FAULT_DIR)/trace_chains.log 2>&1; then \
 	  echo "own-check-faults: FAIL, the chain trace passed a scan_out gate without its enable"; exit 1; fi
 	@grep "breaks at" $(FAULT_DIR)/trace_chains.log
-	@echo "own-check-faults: PASS, the three checks fail on their bad inputs"
+	@python3 tests/cases/move_macro.py $(FAULT_ECO_DEF) $(FAULT_DIR)/moved_macro.def $(MACRO_MASTERS)
+	@if python3 scripts/check_macros.py $(FAULT_FROZEN_DEF) $(FAULT_DIR)/moved_macro.def $(MACRO_MASTERS) \
+	    > $(FAULT_DIR)/check_macros.log 2>&1; then \
+	  echo "own-check-faults: FAIL, the macro placement check passed a moved macro"; exit 1; fi
+	@grep "^macro-placement: FAIL" $(FAULT_DIR)/check_macros.log
+	@echo "own-check-faults: PASS, the four checks fail on their bad inputs"
 
 .PHONY: own-check-faults
