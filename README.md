@@ -69,9 +69,9 @@ Closed:
 - The kit update as a script (`eco/kit_update.py`, run-time copies under
   build/kit_eco) with the banned cells listed in the plan, the ECO make
   targets (`make eco-views LEVEL=...`), the banned-cell count and both ECO
-  configurations. The count, the chain trace of check-targets and that of
-  the scan shift simulation are seen to fail on bad inputs
-  (`make own-check-faults`).
+  configurations. The count, the chain trace of check-targets, that of
+  the scan shift simulation and the macro placement check are seen to
+  fail on bad inputs (`make own-check-faults`).
 - RTL fixes for two top setup endpoints (clock-gate enable and egress data
   select) and a `scan_out` held low outside shift. On the repaired top
   (top-signoff-6 and top-signoff-7) check-targets (eight chains of 860 to 862 flops), the
@@ -89,11 +89,15 @@ Closed:
   96 nets) ended with none after six (top-eco-2). With the repair, hold
   passes at the top in both states and setup improved from -75.5 ps to
   -24.8 ps.
-- The kit-update ECO of the top: 0 banned cells, outline, pins, pin order
-  and placement held (eleven cells resized by its repair moved up to 3.2 um
-  and are listed, with the reason, in the configuration's `except`;
-  `signoff run signoff/gue_top_eco.toml --only frozen` passes), DRC, LVS
-  and IR pass (top-eco-2, and top-eco-3 on top-signoff-7's database).
+- The kit-update ECO of the top: 0 banned cells, outline, pins and pin
+  order held, DRC, LVS and IR pass (top-eco-2, and top-eco-3 on
+  top-signoff-7's database). Its repair moves the standard cells that it
+  resizes, so the configuration's frozen table keeps outline and pins, and
+  `make macro-placement` holds every lane instance and SRAM macro of both
+  levels to its frozen place, orientation and status (commit 9db6c84: it
+  passes on clean-signoff-2's build). The list of moved cells that the
+  table held before named top-eco-3's cells and failed on
+  clean-signoff-2's ECO, whose repair moved nine others.
 
 Open (signoff/pending; records in runs/):
 
