@@ -34,13 +34,16 @@ signoff/gue_lane.toml` gives SIGNOFF PASS and so does
 `signoff/gue_lane_eco.toml` after the kit update, on the lane rebuilt from
 an empty build folder at commit ee812bc (runs lane-signoff-4 and lane-eco-2,
 the same figures as lane-signoff-3 and lane-eco-1 on commit 208d17b). The
-top is not signed off in either state. Its latest sign-off runs are
+top is not signed off in either state. Its best sign-off runs are
 top-signoff-7 (commit 832d2e2), on the route of top-route-7 after its
 routed repair, and top-eco-3 (commit 7042de1), the kit update with repair
-on top-signoff-7's database. A clean-checkout `make signoff` on commit 054127a
-(clean-signoff-1) repeated the lane's figures; its top is worse than
-top-signoff-7's (see Open). Figures come from the runs that runs/runs.rst names, on the
-commits it gives. Sign-off figures rest on extracted parasitics, but the
+on top-signoff-7's database; runs/signoff.csv holds their figures.
+`make signoff` on commit 054127a (clean-signoff-1, from a clean checkout)
+and on eef827f (clean-signoff-2, moved there from cc88544 after the top's
+route) repeated the lane's figures; their tops are worse than
+top-signoff-7's in setup and slew (see Open). Figures come from the runs
+that runs/runs.rst names, on the commits it gives; this README's figures
+are those of the runs it names, up to commit 73b3b6f and its records. Sign-off figures rest on extracted parasitics, but the
 SRAM views are typical only (derated by 10%), so every timing figure that
 involves a macro is an estimate in that sense.
 
@@ -49,7 +52,7 @@ involves a macro is an estimate in that sense.
 | core_clk 850 MHz, setup slack at SS >= 0 | lane +37.7 ps frozen, +9.0 ps after the kit update; top -24.6 ps frozen (5 endpoints from `u_spill.pending` into the ingress clock-gate enables; open), -19.6 ps after the update (2 endpoints; open) | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
 | Hold slack >= 0 at every corner | lane +7.7 ps frozen, +8.6 ps after the update; top +11.2 ps frozen, +0.8 ps after the update | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
 | Port register skew within 5% of the period | lane and top pass in both states | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
-| Clock slew at most 60 ps | lane passes; top 196.2 ps at TT on 80 gated skid-buffer pins frozen, 212.2 ps on 80 after the update (open) | lane-signoff-4, top-signoff-7, top-eco-3 |
+| Clock slew at most 60 ps | lane passes; top 196.2 ps at TT on 80 gated skid-buffer pins frozen, 212.2 ps on 80 after the update (open); with the delay line built stage by stage 134.3 ps on 107 pins frozen, 146.1 ps after the update | lane-signoff-4, top-signoff-7, top-eco-3, clean-signoff-2 |
 | Slew, capacitance, fanout | lane passes in both states; top 36 slew misses at SS frozen (worst 0.394 ns), 57 after the update (worst 0.424 ns; open) | lane-eco-2, top-signoff-7, top-eco-3 |
 | Four updates per cycle (goal 3.99) | 4.0000 | lane-signoff-4 (bench) |
 | Static IR drop 3% (0.9% lane, 2.1% top) | lane 0.799% in both states; top 1.34% VDD, 1.69% VSS frozen, 1.35% and 1.70% after the update | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
@@ -126,8 +129,10 @@ logic is the next step; it was not tried.
   of top-route-13 the top's registers stand at 481.7 against 483.6 ps,
   FF hold passes (+6.5 ps) and the only misses at SS are the clock-gate
   enables from `u_spill.pending` (-33.6 ps on that unrepaired route),
-  which are the top's own setup miss above. Two attempts (top-route-8,
-  top-route-13).
+  which are the top's own setup miss above. On clean-signoff-2's
+  make-built tops FF hold passes in both states (+6.6 and +4.0 ps) and SS
+  fails only on those enables (-51.8 and -97.7 ps). Two attempts
+  (top-route-8, top-route-13).
 - The routed repair on the delay line's route (top-route-13 and the
   clean runs) left 54 to 65 markers on the nets of cells that it had
   added, and handed on the unrepaired route. Routing those nets again
@@ -160,8 +165,19 @@ logic is the next step; it was not tried.
   differ) and `make signoff` ran again in the same folder, where every
   earlier stage was kept by its inputs. It therefore has the sizing step
   of top-route-18, not that of 9565835, and it is not a single
-  clean-checkout run. Its results are in runs/clean-signoff-2.rst when it
-  has ended.
+  clean-checkout run. The lane gives SIGNOFF PASS in both states again.
+  The top's routed repair converged (54 markers undone), but with
+  eef827f's weaker sizing its setup is -51.8 ps (9 endpoints), its ECO
+  -97.7 ps; 53 slew misses at SS (64 after the update), clock slew 134.3
+  ps at TT on 107 pins (146.1 after the update), port register skew 62.8
+  ps on 5 of 699 (66.7 ps on 19 after the update). DRC, LVS, IR, power,
+  equivalence, gate-level simulation, mutants and levels pass at the top
+  in both states, and the target's ordering fix works. `record` fails at
+  the top since runs/signoff.csv holds top-signoff-7's and top-eco-3's
+  figures, which the targets table quotes; the ECO's `frozen` failed on a
+  list of moved cells, now replaced by the macro placement check. Flat
+  timing fails at SS only, on the top's own enable paths, and passes FF
+  hold in both states (+6.6 and +4.0 ps).
 - Release 1.0 is not done and `signoff run --release` was not run: no
   clean-checkout `make signoff` of the current flow has run yet, and the
   top is not signed off.
