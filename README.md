@@ -91,7 +91,9 @@ Closed:
   minutes, top-signoff-6); the top's kit-update ECO with repair (48 cells,
   96 nets) ended with none after six (top-eco-2). With the repair, hold
   passes at the top in both states and setup improved from -75.5 ps to
-  -24.8 ps.
+  -24.8 ps. Where its incremental route leaves markers, the repair is now
+  undone at them and setup repaired by sizing in sessions of their own,
+  and the stage ends clean (top-route-17 to top-route-21, clean-signoff-2).
 - The kit-update ECO of the top: 0 banned cells, outline, pins and pin
   order held, DRC, LVS and IR pass (top-eco-2, and top-eco-3 on
   top-signoff-7's database). Its repair moves the standard cells that it
@@ -179,8 +181,17 @@ logic is the next step; it was not tried.
   timing fails at SS only, on the top's own enable paths, and passes FF
   hold in both states (+6.6 and +4.0 ps).
 - Release 1.0 is not done and `signoff run --release` was not run: no
-  clean-checkout `make signoff` of the current flow has run yet, and the
-  top is not signed off.
+  clean-checkout `make signoff` of the current flow (9c1d6fa and later)
+  has run yet, and the top is not signed off. The next step is that run;
+  on top-route-21's evidence its top's setup may pass, while slew, clock
+  slew, port register skew and the ECO's setup would stay open.
+- Weaknesses found and not fixed: the routed repair's first session
+  repairs on the extraction alone, so a net that it changes has no
+  parasitics and its repair can stop on a reading too good, as the sizing
+  step did in top-route-18 (found by reasoning, not measured there);
+  `make flat-timing` depends only on the kit, so on its own it can read a
+  stale netlist and parasitics; the top's detailed route does not repeat
+  byte for byte beside other runs.
 
 ## Using the repository
 
