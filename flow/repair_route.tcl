@@ -1,5 +1,6 @@
-# Procedures shared by the routed repair (flow/routed_repair.tcl) and the
-# step that undoes it at leftover markers (flow/routed_undo.tcl).
+# Procedures shared by the routed repair (flow/routed_repair.tcl), the
+# step that undoes it at leftover markers (flow/routed_undo.tcl) and the
+# sizing after it (flow/routed_size.tcl).
 
 # The router names each pin without an access point in its log; the nets
 # of every cell so named are routed again, and the router starts over.
@@ -109,4 +110,84 @@ proc legalize_only {block insts} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+}
+
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+# The nets of the pins that report_check_types lists as violators.
+proc slew_violator_nets {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  set previous ""
+  set parsed 0
+  foreach line [split $text \n] {
+    # A long pin name stands on a line of its own, its figures on the next.
+    if {[regexp {^\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line] && $previous ne ""} {
+      set pin $previous
+    } elseif {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+      set previous [expr {[regexp {^(\S+)$} $line -> name] ? $name : ""}]
+      continue
+    }
+    set previous ""
+    incr parsed
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "slew_violator_nets: no port $pin"
+      }
+      set net [$bterm getNet]
+    } else {
+      set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "slew_violator_nets: no instance $inst_name"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "slew_violator_nets: no pin $pin"
+      }
+      set net [$iterm getNet]
+    }
+    # A pin without a net (a tied or open input) has no wire to repeat.
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  set listed [regexp -all -line {\(VIOLATED\)$} $text]
+  if {$parsed != $listed} {
+    error "slew_violator_nets: read $parsed of the $listed violators that the report lists"
+  }
+  return $nets
+}
+
+# The next larger buffer or inverter of the same threshold voltage that the
+# flow may use, or nothing for any other cell.
+proc larger_drive {master_name} {
+  set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+  if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])
+      || ![regexp {^(BUF|INV)x[^_]+(_ASAP7_75t_\w+)$} $master_name -> kind suffix]} {
+    return ""
+  }
+  set area [get_property $cell area]
+  set best ""
+  foreach candidate [get_lib_cells -quiet */${kind}x*$suffix] {
+    set candidate_area [get_property $candidate area]
+    if {[get_property $candidate dont_use] || $candidate_area <= $area
+        || [[ord::get_db] findMaster [get_property $candidate name]] eq "NULL"} {
+      continue
+    }
+    if {$best eq "" || $candidate_area < $best_area} {
+      set best [get_property $candidate name]
+      set best_area $candidate_area
+    }
+  }
+  return $best
 }

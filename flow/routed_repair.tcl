@@ -36,61 +36,6 @@ foreach corner {SS FF} {
   read_spef -corner $corner $reports/routed_extracted.spef
 }
 
-proc slew_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  return [regexp -all -line {\(VIOLATED\)$} $text]
-}
-# The nets of the pins that report_check_types lists as violators.
-proc slew_violator_nets {} {
-  set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  set previous ""
-  set parsed 0
-  foreach line [split $text \n] {
-    # A long pin name stands on a line of its own, its figures on the next.
-    if {[regexp {^\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line] && $previous ne ""} {
-      set pin $previous
-    } elseif {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
-      set previous [expr {[regexp {^(\S+)$} $line -> name] ? $name : ""}]
-      continue
-    }
-    set previous ""
-    incr parsed
-    set slash [string last / $pin]
-    if {$slash < 0} {
-      set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
-        error "slew_violator_nets: no port $pin"
-      }
-      set net [$bterm getNet]
-    } else {
-      set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "slew_violator_nets: no instance $inst_name"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL"} {
-        error "slew_violator_nets: no pin $pin"
-      }
-      set net [$iterm getNet]
-    }
-    # A pin without a net (a tied or open input) has no wire to repeat.
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] 1
-    }
-  }
-  set listed [regexp -all -line {\(VIOLATED\)$} $text]
-  if {$parsed != $listed} {
-    error "slew_violator_nets: read $parsed of the $listed violators that the report lists"
-  }
-  return $nets
-}
 set slew_misses [slew_violations]
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -1,11 +1,12 @@
-# The routed repair's last step, in a session of its own: setup repaired
-# once more, by sizing and pin swaps only, on the route that
-# flow/routed_undo.tcl wrote after undoing the repair at leftover markers.
-# Without that undo (reports/repair_size.todo absent) there is nothing to
-# do. In the undo's own session the global route's estimate read +174.7 ps
-# where the extraction read -59.1 ps (top-route-20), since the global
-# router there held no route for most nets; a session that reads the
-# database afresh reads -118.6 ps.
+# The routed repair's last step, in a session of its own: drivers of nets
+# over the slew limit sized up, and setup repaired once more by sizing and
+# pin swaps only, on the route that flow/routed_undo.tcl wrote after undoing
+# the repair at leftover markers. Without that undo
+# (reports/repair_size.todo absent) there is nothing to do. In the undo's
+# own session the global route's estimate read +174.7 ps where the
+# extraction read -59.1 ps (top-route-20), since the global router there
+# held no route for most nets; a session that reads the database afresh
+# reads -118.6 ps.
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/repair_route.tcl
@@ -55,11 +56,7 @@ foreach corner {SS FF} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "size: setup WNS %.1f ps, hold WNS %.1f ps on the extracted undone route" $setup $hold]
-if {$setup >= 0} {
-  exit
-}
 if {[catch {
-  remove_fillers
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -68,6 +65,47 @@ if {[catch {
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
+
+  # SLEW BY DRIVER SIZE
+  # The slew misses left on the undone top route sat on nets whose driver is
+  # a small buffer at one end of a long wire: a BUFx2 hold buffer into 44 um
+  # of the scan enable tree, BUFx2 placement buffers into 68 um, a BUFx5
+  # into 32 loads (top-route-22). Those drivers are sized up a step at a
+  # time, judged on the extraction, which stays valid since every net keeps
+  # its route. The limit is kept ROUTED_SLEW_MARGIN percent below the kit's.
+  set_max_transition [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(ROUTED_SLEW_MARGIN)) / 100.0}] [current_design]
+  set slew_before [slew_violations]
+  set slew_sized {}
+  for {set round 0} {$round < 8} {incr round} {
+    set stepped 0
+    foreach name [dict keys [slew_violator_nets]] {
+      set driver [[find_net $block $name] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set larger [larger_drive [[$inst getMaster] getName]]
+      if {$larger ne ""} {
+        replace_cell [$inst getName] $larger
+        dict set slew_sized [$inst getName] 1
+        incr stepped
+      }
+    }
+    if {$stepped == 0} {
+      break
+    }
+  }
+  set slew_after [slew_violations]
+  set_max_transition $::env(SLEW_LIMIT_PS) [current_design]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "size: %d slew violations within the margin, %d after sizing %d drivers up; setup WNS %.1f ps, hold WNS %.1f ps on the extraction" \
+    $slew_before $slew_after [dict size $slew_sized] $setup $hold]
+  if {$setup >= 0 && [dict size $slew_sized] == 0} {
+    error "nothing to size"
+  }
+
+  remove_fillers
   # The resizer judges each change on the global route's parasitics: with
   # only the extraction read, a changed net had no parasitics at all, and
   # the repair stopped after one cell on a reading 90 ps too good
@@ -76,7 +114,9 @@ if {[catch {
   global_route -start_incremental
   estimate_parasitics -global_routing
   puts [format "size: setup WNS %.1f ps on the global route's parasitics" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "sizeup,swap" -skip_last_gasp
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "sizeup,swap" -skip_last_gasp
+  }
   set sized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -138,6 +138,9 @@ ROUTE_SLEW_MARGIN_lane = 15
 ROUTE_SLEW_MARGIN_top = 10
 # Percent kept free when slew is repaired again on the extracted wires.
 export ROUTED_SLEW_MARGIN = 5
+# The kit's Liberty slew limit (default_max_transition), which the routed
+# sizing tightens by that margin.
+export SLEW_LIMIT_PS = 320
 ROUTED_REPAIR_lane = 1
 ROUTED_REPAIR_top = 1
 # Repeater spacing (um) given by the routed repair to the nets that the
