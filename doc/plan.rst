@@ -812,9 +812,10 @@ M7, in the router's estimates and in extraction.
   Where that route leaves markers, the repair is undone at them in a
   session of its own (the buffers that it added there removed, the cells
   that it resized given their routed master back) and those nets are
-  routed again; setup is then repaired once more on the extracted route by
-  sizing and pin swaps only. A step that leaves markers or stops hands on
-  the last clean route. The frozen flow's routed repair works the same way.
+  routed again. Then the drivers of nets over the slew limit are sized up
+  on the extracted route, and setup is repaired once more by sizing and
+  pin swaps only. A step that leaves markers or stops hands on the last
+  clean route. The frozen flow's routed repair works the same way.
 - The flow maps and repairs with LVT and RVT cells only, so no banned cell
   can be picked, and the updated Liberty no longer holds them either. The
   banned count is therefore expected to be zero at both levels, and a
