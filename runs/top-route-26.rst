@@ -37,6 +37,6 @@ stopped in detailed routing (320 markers after the first iteration),
 since it could only have repeated the old route and its memory left the
 clean-checkout run too little.
 
-Routing the clock leaves on M4 and above, for example by guides written
-for those nets, is the fix that this points to; it was not tried. It
-counts as an attempt on the top's clock slew only in finding the cause.
+Routing the clock leaves on M4 and above, by guides written for those
+nets, was tried next (top-route-27): it moved the leaves up but hardly
+changed their slew, so the layers are not the cause.

@@ -79,7 +79,7 @@ Open (signoff/pending, records in runs/):
 
 | Miss | Best figure | Attempts | What limits it |
 |---|---|---|---|
-| Clock slew at TT on the gated registers of `g_skid[3]` | 133.4 ps on 107 pins (top-route-22); 134.3 ps on 107 in a make-built top (clean-signoff-2) | small leaves (top-route-3); buffers among the far registers (top-route-9 to top-route-12); spill RAMs back to back (top-route-24) | the registers stand on both sides of the low spill RAM and their leaf is routed round its end, mostly on M2 and M3, since the global router keeps leaf clock nets on the signal layers (top-route-26); with the RAMs back to back the spill controller's leaf spanned them instead |
+| Clock slew at TT on the gated registers of `g_skid[3]` | 133.4 ps on 107 pins (top-route-22); 134.3 ps on 107 in a make-built top (clean-signoff-2) | small leaves (top-route-3); buffers among the far registers (top-route-9 to top-route-12); spill RAMs back to back (top-route-24); leaves moved to M4 and M5 (top-route-27) | the registers stand on both sides of the low spill RAM and their leaf has about 120 um of wire round its end; moving that wire from M2 and M3 to M4 and M5 changed its slew by 2 ps (top-route-26, top-route-27); with the RAMs back to back the spill controller's leaf spanned them instead |
 | Port register skew at SS | 62.8 ps on 5 of 699 against 58.8 (clean-signoff-2); passes on top-signoff-7 | late port registers moved up the tree at the clock tree stage; their leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps) | one slow leaf of ingress registers after routing |
 | Setup at SS | frozen -24.6 ps make-built (top-signoff-7), +47.7 ps on top-route-22; after the update -19.6 ps (top-eco-3) | enable from the accept alone (top-route-4); `egr_ready` off the gates (top-route-8); launch registers a level earlier (top-route-9); routed sizing (top-route-19, top-route-22) | refill and issue decision from `u_spill.pending` into the ingress and skid clock-gate enables |
 | Slew at SS | 36 pins frozen (top-signoff-7), none on top-route-22; 57 after the update (top-eco-3) | fitted layer RC (top-route-6); routed repair (top-signoff-6); repeaters on failing nets (top-signoff-7); drivers sized on the routed top (top-route-22) | small drivers at the end of long band nets, now sized after routing |
