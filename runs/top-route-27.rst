@@ -36,8 +36,8 @@ Register clock pins over 60 ps                  111          105
 The path to ``entry[39]`` shows why: the ``BUFx12f`` leaf driver leaves a
 12.9 ps edge, and the 13 registers and about 120 um of wire round the low
 spill RAM's south end add 37.6 ps of wire delay and bring the edge to
-124.9 ps. With the wire's resistance cut by about a third the slew fell
-by 2 ps, so the length of the leaf and its load, not its layers, set the
+124.9 ps. With the wire's resistance cut by about a third (4.7 to 3.3 kohm
+in all by the flow's layer RC) the slew fell by 2 ps, so the length of the leaf and its load, not its layers, set the
 slew. The layer finding of top-route-26 is therefore not the cause. The
 miss needs the leaf split, a driver for the registers on each side of the
 RAM, or those registers kept to one side.
