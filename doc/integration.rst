@@ -53,16 +53,15 @@ or added stay where they were, so the ECO'd views drop into the same
 floorplan. The chip's own timing must use the updated kit too, since the
 block's views after the ECO are characterized on it.
 
-The top's views of this hand-off are not signed off. They come from the
-route of ``top-route-7`` after its routed repair (``top-signoff-7``) and
-from the top's kit-update ECO with repair on that database
-(``top-eco-3``). Their open misses, which the chip must allow for until a
-signed-off top replaces them, are listed in ``signoff/pending``: about
-25 ps (frozen) and 20 ps (after the update) of setup at SS on paths from
-the spill controller into the ingress clock-gate enables, slew
-over the limit on 36 and 57 pins of long band nets, and clock slew of
-about 200 ps on one skid buffer's gated registers. Hold passes at the top
-in both states.
+The top's views of this hand-off are not signed off. They come from
+``make signoff`` on a clean checkout (``clean-signoff-3``), in both
+states. Their open misses, which the chip must allow for until a
+signed-off top replaces them, are listed in ``signoff/pending``: clock
+slew of about 135 ps (145 ps after the update) on one skid buffer's gated
+registers, port register skew of 64 ps (68 ps after the update) against
+58.8 ps on a few ingress registers, and two pins slightly over the slew
+limit after the update. Setup (+40.1 and +23.1 ps), hold and flat timing
+across the hierarchy pass in both states.
 
 Clocks
 ------

@@ -17,84 +17,95 @@ update (no SLVT flip-flops, latches or clock gates, no drive-1 SLVT
 buffers or inverters, more wire capacitance) is absorbed by an ECO on the
 routed databases of both levels.
 
-![Routed top, run top-signoff-6](doc/images/gue_top_routed.png)
+![Routed top, run clean-signoff-3](doc/images/gue_top_routed.png)
 
-*Routed top (run top-signoff-6), placement density with the metal hidden:
+*Routed top of release 1.0 (run clean-signoff-3), placement density with
+the metal hidden:
 the four lanes over the 70 um band with the retire banks and spill RAMs.*
 
-## Status
+## Release 1.0
+
+Release 1.0 is the commit that adds this README's figures. Its flow is
+that of commit 24e7cb7; the commits after it add only records and
+documents. Its figures come from clean-signoff-3, one `make signoff` from
+a clean checkout of 24e7cb7 that built both levels in both states to GDS
+and views, ran `signoff` on the four configurations and ran the project's
+own checks.
 
 The design is not signed off. The lane gives SIGNOFF PASS in both states.
-The top gives SIGNOFF PASS in neither: its clock slew on one skid buffer's
-gated registers has resisted every fix tried, and its port register skew,
-its setup after the kit update and its slew are open in the runs that
-`make` built. Release 1.0 has not been made, and `signoff run --release`
-has not been run, since it needs every item closed.
+The top does not, in either state: its clock slew on one skid buffer's
+gated registers and the port register skew of one ingress leaf stay
+open, and after the kit update two pins miss the slew limit. Every other
+check of the top passes in both states, and so does every own check,
+flat timing included. `signoff run --release` was not run, since it
+needs every item closed. The SRAM views are typical only (derated by
+10%), so every timing figure that involves a macro is an estimate in that
+sense.
 
-The figures below come from the runs named in the table, on the commits
-that runs/runs.rst gives for them, and runs/signoff.csv holds those of
-lane-signoff-4, lane-eco-2, top-signoff-7 and top-eco-3. The SRAM views are
-typical only (derated by 10%), so every timing figure that involves a
-macro is an estimate in that sense.
+| Target (specification) | Frozen | After the kit update |
+|---|---|---|
+| Setup slack at SS (850 MHz) | lane +37.7 ps; top +40.1 ps | lane +9.0 ps; top +23.1 ps |
+| Hold slack at every corner | lane +7.7 ps; top +10.3 ps | lane +8.6 ps; top +8.8 ps |
+| Port register skew, 5% of the period (58.8 ps) | lane passes; top 64.2 ps on 5 of 699 (open) | lane passes; top 68.5 ps on 15 of 699 (open) |
+| Clock slew at most 60 ps (TT) | lane 38.1 ps; top 133.8 ps on 109 pins (open) | lane 40.5 ps; top 144.7 ps on 110 pins (open) |
+| Slew, capacitance, fanout | pass at both levels | lane passes; top 2 slew pins, worst 0.325 ns (open) |
+| Flat timing of the hierarchy, SS and FF | passes | passes |
+| Four updates per cycle | 4.0000 (bench) | 4.0000 |
+| Static IR drop (0.9% lane, 2.1% top) | lane 0.799%; top 1.34% VDD, 1.69% VSS | lane 0.799%; top 1.35%, 1.70% |
+| Lane outline 115.29 x 77.22 um | 8,902.7 um2 | unchanged |
+| SLVT at most 35% of cells | 0.0% at both levels | 0.0% |
+| No banned cell after the update | | 0 at both levels |
+| Outlines, pins and macros unchanged by the ECO | | pass at both levels |
+| DRC and LVS | pass at both levels | pass at both levels |
+| `signoff run` | lane SIGNOFF PASS; top not signed off | lane SIGNOFF PASS; top not signed off |
 
-| Target (specification) | Frozen | After the kit update | Runs |
-|---|---|---|---|
-| Setup slack at SS (850 MHz) | lane +37.7 ps; top -24.6 ps (open) | lane +9.0 ps; top -19.6 ps (open) | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
-| Hold slack at every corner | lane +7.7 ps; top +11.2 ps | lane +8.6 ps; top +0.8 ps | as above |
-| Port register skew, 5% of the period | pass | pass | as above |
-| Clock slew at most 60 ps (TT) | lane passes; top 196.2 ps on 80 pins (open) | top 212.2 ps on 80 pins (open) | top-signoff-7, top-eco-3 |
-| Slew, capacitance, fanout | lane passes; top 36 slew misses (open) | top 57 slew misses (open) | top-signoff-7, top-eco-3 |
-| Four updates per cycle | 4.0000 | 4.0000 | lane-signoff-4 (bench) |
-| Static IR drop (0.9% lane, 2.1% top) | lane 0.799%; top 1.34% VDD, 1.69% VSS | lane 0.799%; top 1.35%, 1.70% | lane-signoff-4, lane-eco-2, top-signoff-7, top-eco-3 |
-| Lane outline 115.29 x 77.22 um | 8,902.7 um2 | unchanged | lane-signoff-4, lane-eco-2 |
-| SLVT at most 35% of cells | 0.0% at both levels | 0.0% | `make vt-mix`, top-signoff-7 |
-| No banned cell after the update | | 0 at both levels | lane-eco-2, top-eco-3 |
-| DRC and LVS | pass at both levels | pass at both levels | lane-eco-2, top-signoff-7, top-eco-3 |
-| `signoff run` | lane SIGNOFF PASS; top open | lane SIGNOFF PASS; top open | as above |
+All figures are clean-signoff-3's (runs/clean-signoff-3.rst), and
+runs/signoff.csv holds them.
 
 ## What is closed and what is open
 
 Closed:
 
 - The lane in both states: SIGNOFF PASS, no cell changed by its ECO, and
-  outline, pins and macros unchanged (lane-signoff-4, lane-eco-2, repeated
-  by clean-signoff-1 and clean-signoff-2).
+  outline, pins and macros unchanged (clean-signoff-3, as in
+  lane-signoff-4 and lane-eco-2).
+- At the top, in both states: setup, hold, DRC, LVS, IR drop, power,
+  equivalence, gate-level simulation, mutants, crossings, and the frozen
+  outline, pins and macros after the update. Setup and slew close through
+  the routed repair: where its incremental route leaves markers it is
+  undone there, then the drivers of nets over the slew limit are sized up
+  and setup is repaired by sizing alone (commits 9c1d6fa and 24e7cb7).
+- Own checks: flat timing, scan shift through every chain, the four-state
+  reset run, check-targets, the Vt mix, the banned-cell count and the
+  macro placement check, each seen to fail on a bad input (`make
+  own-check-faults`).
 - The kit update as a script (`eco/kit_update.py`, run-time copies under
-  build/kit_eco), the ECO targets of both levels, the banned-cell count,
-  the macro placement check and both ECO configurations. The own checks
-  are seen to fail on bad inputs (`make own-check-faults`).
-- At the top: DRC, LVS, IR drop, power, equivalence, gate-level
-  simulation and mutants in both states (top-signoff-7, top-eco-3,
-  clean-signoff-2); the scan shift simulation through every chain, the
-  four-state reset run, check-targets and the Vt mix on the frozen top
-  (top-signoff-7, clean-signoff-2).
-- The routed repair converges at both levels: where its incremental route
-  leaves markers, it is undone at them, and the drivers of nets over the
-  slew limit and setup are then repaired by sizing alone (commits 9c1d6fa
-  and 24e7cb7). On top-route-13's route this gave setup +47.7 ps, hold
-  +10.0 ps and no slew miss at the top (top-route-22, a partial sign-off
-  run on a route that `make` did not build from one commit).
+  build/kit_eco), and the views of both levels in both states
+  (build/LEVEL/views and build/LEVEL_eco/views).
 
 Open (signoff/pending, records in runs/):
 
-| Miss | Best figure | Attempts | What limits it |
+| Miss | Best make-built figure | Attempts | What limits it |
 |---|---|---|---|
-| Clock slew at TT on the gated registers of `g_skid[3]` | 133.4 ps on 107 pins (top-route-22); 134.3 ps on 107 in a make-built top (clean-signoff-2) | small leaves (top-route-3); buffers among the far registers (top-route-9 to top-route-12); spill RAMs back to back (top-route-24); leaves moved to M4 and M5 (top-route-27) | the registers stand on both sides of the low spill RAM and their leaf has about 120 um of wire round its end; moving that wire from M2 and M3 to M4 and M5 changed its slew by 2 ps (top-route-26, top-route-27); with the RAMs back to back the spill controller's leaf spanned them instead |
-| Port register skew at SS | 62.8 ps on 5 of 699 against 58.8 (clean-signoff-2); passes on top-signoff-7 | late port registers moved up the tree at the clock tree stage; their leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps) | one slow leaf of ingress registers after routing |
-| Setup at SS | frozen -24.6 ps make-built (top-signoff-7), +47.7 ps on top-route-22; after the update -19.6 ps (top-eco-3) | enable from the accept alone (top-route-4); `egr_ready` off the gates (top-route-8); launch registers a level earlier (top-route-9); routed sizing (top-route-19, top-route-22) | refill and issue decision from `u_spill.pending` into the ingress and skid clock-gate enables |
-| Slew at SS | 36 pins frozen (top-signoff-7), none on top-route-22; 57 after the update (top-eco-3) | fitted layer RC (top-route-6); routed repair (top-signoff-6); repeaters on failing nets (top-signoff-7); drivers sized on the routed top (top-route-22) | small drivers at the end of long band nets, now sized after routing |
-| Flat timing | SS setup misses only the top's own enable paths; FF hold +6.6 ps frozen, +4.0 ps after the update (clean-signoff-2) | delay line built a stage at a time (top-route-13) | the top's setup above |
+| Clock slew at TT on the gated registers of `g_skid[3]` | 133.8 ps on 109 pins frozen, 144.7 ps after the update (clean-signoff-3) | small leaves (top-route-3); buffers among the far registers before routing (top-route-9 to top-route-12); spill RAMs back to back (top-route-24); leaves moved to M4 and M5 (top-route-27) | the registers stand on both sides of the low spill RAM, and each leaf has about 120 um of wire round its end |
+| Port register skew at SS | 64.2 ps on 5 of 699 frozen, 68.5 ps on 15 after the update | leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps) | one slow leaf of ingress registers |
+| Slew after the update | 2 pins, worst 0.325 ns | the routed sizing's driver step, which did not run in the ECO because its repair needed no undo | the raised wire capacitance on a few long nets |
 
-- Weaknesses found and not fixed: the routed repair's first session
-  repairs on the extraction alone, so a net that it changes has no
-  parasitics (found by reasoning, as in top-route-18); `make flat-timing`
-  depends only on the kit, so on its own it can read a stale netlist and
-  parasitics; the top's detailed route does not repeat byte for byte
-  beside other runs.
-- No clean-checkout `make signoff` of 24e7cb7 or later has been recorded.
-  `make signoff` at 054127a (clean-signoff-1) and at cc88544 moved to
-  eef827f (clean-signoff-2) repeated the lane's figures; their tops were
-  worse than top-signoff-7's in setup and slew.
+A routed clock step (`flow/routed_clock.tcl`, on the branch
+`routed-clock`, not in release 1.0) splits each failing leaf, giving its
+far registers a buffer of their own, and then repairs hold on the split
+route's extraction. On top-route-22's route every timing, clock and
+electrical item of the top then passes: setup +44.9 ps, hold +10.7 ps,
+clock slew 46.9 ps, port register skew 56.4 ps (top-route-29, a partial
+sign-off run). It has not run in a clean-checkout `make signoff`, and not
+after the kit update; that run is the next step.
+
+Weaknesses found and not fixed: the routed repair's first session repairs
+on the extraction alone, so a net that it changes has no parasitics
+(found by reasoning, as in top-route-18); `make flat-timing` depends only
+on the kit, so on its own it can read a stale netlist and parasitics; the
+top's detailed route does not repeat byte for byte beside other runs; the
+ECO's routed repair sizes slew drivers only after an undo.
 
 ## Using the repository
 
