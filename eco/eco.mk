@@ -28,10 +28,10 @@ eco: kit-eco repair $(if $(filter gue_top,$(LEVEL)),lane-eco-views)
 	@$(STAGE) eco_start $(ECO_DIR)/6_final.odb "$(LEVEL_DIR)/6_repaired.odb" "" \
 	  cp $(LEVEL_DIR)/6_repaired.odb $(ECO_DIR)/6_final.odb
 	@$(STAGE) eco_repair $(ECO_DIR)/6_repaired.odb \
-	  "$(ECO_DIR)/6_final.odb $(SDC_FILE) $(ECO_INPUTS) flow/extract.tcl flow/routed_repair.tcl flow/routed_undo.tcl flow/routed_size.tcl flow/repair_route.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(SLEW_LIMIT_PS) $(ROUTED_REPAIR_ITERATIONS)$(if $(filter 0,$(ECO_ROUTED_REPAIR)), no repair)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
+	  "$(ECO_DIR)/6_final.odb $(SDC_FILE) $(ECO_INPUTS) flow/extract.tcl flow/routed_repair.tcl flow/routed_undo.tcl flow/routed_size.tcl flow/routed_clock.tcl flow/repair_route.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(SLEW_LIMIT_PS) $(ROUTED_CLOCK_SLEW_PS) $(ROUTED_REPAIR_ITERATIONS)$(if $(filter 0,$(ECO_ROUTED_REPAIR)), no repair)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
 	  $(ECO_ENV) sh -c "EXTRACT_DB=$(ECO_DIR)/6_final.odb EXTRACT_SPEF=$(ECO_DIR)/reports/routed_extracted.spef \
-	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl && $(OPENROAD) flow/routed_undo.tcl && $(OPENROAD) flow/routed_size.tcl"
+	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl && $(OPENROAD) flow/routed_undo.tcl && $(OPENROAD) flow/routed_size.tcl && $(OPENROAD) flow/routed_clock.tcl"
 	@$(STAGE) eco_finish $(ECO_DIR)/6_final.spef \
 	  "$(ECO_DIR)/6_repaired.odb $(ECO_INPUTS) flow/finish.tcl flow/names.tcl $(COMMON_TCL)" "$(KIT_SETTINGS)" \
 	  $(ECO_ENV) $(OPENROAD) flow/finish.tcl

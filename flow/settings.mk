@@ -141,6 +141,9 @@ export ROUTED_SLEW_MARGIN = 5
 # The kit's Liberty slew limit (default_max_transition), which the routed
 # sizing tightens by that margin.
 export SLEW_LIMIT_PS = 320
+# Register clock pins over this after routing get their leaf split;
+# sign-off allows 60 ps at TT.
+export ROUTED_CLOCK_SLEW_PS = 55
 ROUTED_REPAIR_lane = 1
 ROUTED_REPAIR_top = 1
 # Repeater spacing (um) given by the routed repair to the nets that the
