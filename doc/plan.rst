@@ -814,7 +814,9 @@ M7, in the router's estimates and in extraction.
   that it resized given their routed master back) and those nets are
   routed again. Then the drivers of nets over the slew limit are sized up
   on the extracted route, and setup is repaired once more by sizing and
-  pin swaps only. A step that leaves markers or stops hands on the last
+  pin swaps only. Last, a clock leaf whose registers see more than 55 ps
+  of slew is split, its far registers given a buffer of their own, and
+  hold is repaired on that route's extraction. A step that leaves markers or stops hands on the last
   clean route. The frozen flow's routed repair works the same way.
 - The flow maps and repairs with LVT and RVT cells only, so no banned cell
   can be picked, and the updated Liberty no longer holds them either. The

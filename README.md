@@ -25,9 +25,9 @@ the four lanes over the 70 um band with the retire banks and spill RAMs.*
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this README's figures. Its flow is
-that of commit 24e7cb7; the commits after it add only records and
-documents. Its figures come from clean-signoff-3, one `make signoff` from
+Release 1.0 is commit 37b1759 (tag v1.0), which adds these figures. Its
+flow is that of commit 24e7cb7; the commits between add only records and
+documents. The routed clock step below came after the release. Its figures come from clean-signoff-3, one `make signoff` from
 a clean checkout of 24e7cb7 that built both levels in both states to GDS
 and views, ran `signoff` on the four configurations and ran the project's
 own checks.
@@ -91,8 +91,9 @@ Open (signoff/pending, records in runs/):
 | Port register skew at SS | 64.2 ps on 5 of 699 frozen, 68.5 ps on 15 after the update | leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps) | one slow leaf of ingress registers |
 | Slew after the update | 2 pins, worst 0.325 ns | the routed sizing's driver step, which did not run in the ECO because its repair needed no undo | the raised wire capacitance on a few long nets |
 
-A routed clock step (`flow/routed_clock.tcl`, on the branch
-`routed-clock`, not in release 1.0) splits each failing leaf, giving its
+A routed clock step (`flow/routed_clock.tcl`, commit bee1cff, merged
+after release 1.0 and not part of clean-signoff-3) splits each failing
+leaf, giving its
 far registers a buffer of their own, and then repairs hold on the split
 route's extraction. On top-route-22's route every timing, clock and
 electrical item of the top then passes: setup +44.9 ps, hold +10.7 ps,
