@@ -25,12 +25,13 @@ the four lanes over the 70 um band with the retire banks and spill RAMs.*
 
 ## Release 1.0
 
-Release 1.0 is commit 37b1759 (tag v1.0), which adds these figures. Its
-flow is that of commit 24e7cb7; the commits between add only records and
-documents. The routed clock step below came after the release. Its figures come from clean-signoff-3, one `make signoff` from
-a clean checkout of 24e7cb7 that built both levels in both states to GDS
-and views, ran `signoff` on the four configurations and ran the project's
-own checks.
+Release 1.0 is commit 37b1759 (tag v1.0). Its flow is that of commit
+24e7cb7, since the commits between add only records and documents. Its
+figures come from clean-signoff-3, one `make signoff` from a clean
+checkout of 24e7cb7 that built both levels in both states to GDS and
+views, ran `signoff` on the four configurations and ran the project's own
+checks. The routed clock step described under Open came after the
+release.
 
 The design is not signed off. The lane gives SIGNOFF PASS in both states.
 The top does not, in either state: its clock slew on one skid buffer's
