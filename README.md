@@ -99,7 +99,10 @@ far registers a buffer of their own, and then repairs hold on the split
 route's extraction. On top-route-22's route every timing, clock and
 electrical item of the top then passes: setup +44.9 ps, hold +10.7 ps,
 clock slew 46.9 ps, port register skew 56.4 ps (top-route-29, a partial
-sign-off run). It has not run in a clean-checkout `make signoff`, and not
+sign-off run). On clean-signoff-3's make-built top it gave setup +39.7
+ps, hold +10.6 ps, clock slew 46.9 ps and port register skew 56.4 ps,
+with every timing, clock and electrical item passing (top-route-30, also
+a partial run). It has not run in a clean-checkout `make signoff`, and not
 after the kit update; that run is the next step.
 
 Weaknesses found and not fixed: the routed repair's first session repairs
