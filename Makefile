@@ -135,7 +135,7 @@ route: cts
 # in a session of its own.
 repair: route
 	@$(STAGE) 6_repair $(LEVEL_DIR)/6_repaired.odb \
-	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/routed_undo.tcl flow/routed_size.tcl flow/routed_clock.tcl flow/repair_route.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL) $(RC_INPUT)" \
+	  "$(LEVEL_DIR)/6_final.odb $(SDC_FILE) $(LEVEL_VIEWS) flow/extract.tcl flow/routed_repair.tcl flow/routed_undo.tcl flow/routed_size.tcl flow/routed_clock.tcl flow/clock_leaves.tcl $(if $(LEVEL_VIEWS),$(LANE_DIR)/gue_lane_TT.lib) flow/repair_route.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL) $(RC_INPUT)" \
 	  "$(ROUTE_SETTINGS) | $(ROUTED_REPAIR) $(ROUTED_SLEW_MARGIN) $(SLEW_LIMIT_PS) $(ROUTED_CLOCK_SLEW_PS) $(ROUTED_REPAIR_ITERATIONS) $(RCX_RULES)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
 	  sh -c "EXTRACT_DB=$(LEVEL_DIR)/6_final.odb EXTRACT_SPEF=$(LEVEL_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl && $(OPENROAD) flow/routed_undo.tcl && $(OPENROAD) flow/routed_size.tcl && $(OPENROAD) flow/routed_clock.tcl"

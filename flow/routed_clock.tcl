@@ -44,19 +44,25 @@ foreach corner {SS FF} {
 # BUFx12f edge of 13 ps reached the far registers at 125 ps. Moving that
 # wire from M2 and M3 to M4 and M5 changed it by 2 ps (top-route-27); a
 # driver beside the far registers brought every clock pin under the limit
-# (top-route-28). The slew is nearly the same at every corner, so the
-# worst corner loaded here stands for sign-off's typical one.
+# (top-route-28). The leaves are judged at TT, as sign-off judges clock
+# slew, in a session of its own (flow/clock_leaves.tcl).
+set ::env(CLOCK_LEAVES_DB) $out/6_repaired.odb
+set ::env(CLOCK_LEAVES_SPEF) $reports/clock_extracted.spef
+set ::env(CLOCK_LEAVES_OUT) $reports/clock_leaves.tcl
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $::env(FLOW_DIR)/clock_leaves.tcl \
+  > $reports/clock_leaves.log 2>@1
+source $reports/clock_leaves.tcl
 set leaves {}
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max_rise]
-  if {[string is double -strict $slew] && $slew > $::env(ROUTED_CLOCK_SLEW_PS)} {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set leaves [$net getName] $net
+foreach name $clock_leaves {
+  set net [find_net $block $name]
+  if {$net eq "NULL"} {
+    error "clock: no leaf net $name"
   }
+  dict set leaves $name $net
 }
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "clock: %d leaves with a register clock pin over %s ps, hold WNS %.1f ps on the extracted route" \
-  [dict size $leaves] $::env(ROUTED_CLOCK_SLEW_PS) $hold]
+puts [format "clock: %d leaves with a register clock pin over %s ps at TT (worst %.1f ps), hold WNS %.1f ps on the extracted route" \
+  [dict size $leaves] $::env(ROUTED_CLOCK_SLEW_PS) $clock_worst_slew $hold]
 if {[dict size $leaves] == 0} {
   exit
 }
