@@ -29,18 +29,23 @@ kit-eco:
 # leftover markers; the ECO runs it on the repaired route as well, since the
 # top's ECO repair converged without an undo after the kit update and left
 # 2 pins over the slew limit (0.325 ns on hold9912/A, clean-signoff-3).
+# The ECO's last step (eco/eco_repair.tcl) buffers what sizing could not
+# mend and delays clock leaves whose port registers arrive more than this
+# many ps before the mean arrival at SS; sign-off allows 5% of the period,
+# 58.8 ps.
+export ROUTED_PORT_SKEW_PS = 50
 ECO_SIZE_NOTE = Written by eco/eco.mk: 6_repaired.odb is the route of the ECO repair, for flow/routed_size.tcl.
 
 eco: kit-eco repair $(if $(filter gue_top,$(LEVEL)),lane-eco-views)
 	@$(STAGE) eco_start $(ECO_DIR)/6_final.odb "$(LEVEL_DIR)/6_repaired.odb" "" \
 	  cp $(LEVEL_DIR)/6_repaired.odb $(ECO_DIR)/6_final.odb
 	@$(STAGE) eco_repair $(ECO_DIR)/6_repaired.odb \
-	  "$(ECO_DIR)/6_final.odb $(SDC_FILE) $(ECO_INPUTS) flow/extract.tcl flow/routed_repair.tcl flow/routed_undo.tcl flow/routed_size.tcl flow/routed_clock.tcl flow/repair_route.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
-	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(SLEW_LIMIT_PS) $(ROUTED_CLOCK_SLEW_PS) $(ROUTED_REPAIR_ITERATIONS)$(if $(filter 0,$(ECO_ROUTED_REPAIR)), no repair)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
+	  "$(ECO_DIR)/6_final.odb $(SDC_FILE) $(ECO_INPUTS) flow/extract.tcl flow/routed_repair.tcl flow/routed_undo.tcl flow/routed_size.tcl flow/routed_clock.tcl flow/clock_leaves.tcl $(if $(ECO_VIEWS),$(ECO_LANE_DIR)/gue_lane_TT.lib) eco/eco_repair.tcl eco/port_skew.tcl flow/repair_route.tcl flow/names.tcl flow/checks.tcl $(COMMON_TCL)" \
+	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(SLEW_LIMIT_PS) $(ROUTED_CLOCK_SLEW_PS) $(ROUTED_PORT_SKEW_PS) $(ROUTED_REPAIR_ITERATIONS)$(if $(filter 0,$(ECO_ROUTED_REPAIR)), no repair)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
 	  $(ECO_ENV) sh -c "EXTRACT_DB=$(ECO_DIR)/6_final.odb EXTRACT_SPEF=$(ECO_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl && $(OPENROAD) flow/routed_undo.tcl && \
 	    { test -f $(ECO_DIR)/reports/repair_size.todo || echo '$(ECO_SIZE_NOTE)' > $(ECO_DIR)/reports/repair_size.todo; } && \
-	    $(OPENROAD) flow/routed_size.tcl && $(OPENROAD) flow/routed_clock.tcl"
+	    $(OPENROAD) flow/routed_size.tcl && $(OPENROAD) flow/routed_clock.tcl && $(OPENROAD) eco/eco_repair.tcl"
 	@$(STAGE) eco_finish $(ECO_DIR)/6_final.spef \
 	  "$(ECO_DIR)/6_repaired.odb $(ECO_INPUTS) flow/finish.tcl flow/names.tcl $(COMMON_TCL)" "$(KIT_SETTINGS)" \
 	  $(ECO_ENV) $(OPENROAD) flow/finish.tcl
