@@ -29,6 +29,13 @@ kit-eco:
 # leftover markers; the ECO runs it on the repaired route as well, since the
 # top's ECO repair converged without an undo after the kit update and left
 # 2 pins over the slew limit (0.325 ns on hold9912/A, clean-signoff-3).
+# Both steps serve the top. The lane's ECO passes sign-off without them
+# (clean-signoff-3), and on the lane their incremental routes started over
+# at DRT-1231 on u_queue.entry_index[187]/SI and then stood at 636 markers
+# after two passes of about 6 minutes (lane-eco-3), for one driver sized
+# within the slew margin.
+ECO_SLEW_STEPS_gue_lane = 0
+ECO_SLEW_STEPS_gue_top = 1
 # The ECO's last step (eco/eco_repair.tcl) buffers what sizing could not
 # mend and delays clock leaves whose port registers arrive more than this
 # many ps before the mean arrival at SS; sign-off allows 5% of the period,
@@ -44,8 +51,8 @@ eco: kit-eco repair $(if $(filter gue_top,$(LEVEL)),lane-eco-views)
 	  "$(ROUTE_SETTINGS) | $(ROUTED_SLEW_MARGIN) $(SLEW_LIMIT_PS) $(ROUTED_CLOCK_SLEW_PS) $(ROUTED_PORT_SKEW_PS) $(ROUTED_REPAIR_ITERATIONS)$(if $(filter 0,$(ECO_ROUTED_REPAIR)), no repair)$(if $(ROUTED_MAX_WIRE_UM), max wire $(ROUTED_MAX_WIRE_UM))" \
 	  $(ECO_ENV) sh -c "EXTRACT_DB=$(ECO_DIR)/6_final.odb EXTRACT_SPEF=$(ECO_DIR)/reports/routed_extracted.spef \
 	    $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/routed_repair.tcl && $(OPENROAD) flow/routed_undo.tcl && \
-	    { test -f $(ECO_DIR)/reports/repair_size.todo || echo '$(ECO_SIZE_NOTE)' > $(ECO_DIR)/reports/repair_size.todo; } && \
-	    $(OPENROAD) flow/routed_size.tcl && $(OPENROAD) flow/routed_clock.tcl && $(OPENROAD) eco/eco_repair.tcl"
+	    $(if $(filter 1,$(ECO_SLEW_STEPS_$(LEVEL))),{ test -f $(ECO_DIR)/reports/repair_size.todo || echo '$(ECO_SIZE_NOTE)' > $(ECO_DIR)/reports/repair_size.todo; } && )\
+	    $(OPENROAD) flow/routed_size.tcl && $(OPENROAD) flow/routed_clock.tcl$(if $(filter 1,$(ECO_SLEW_STEPS_$(LEVEL))), && $(OPENROAD) eco/eco_repair.tcl)"
 	@$(STAGE) eco_finish $(ECO_DIR)/6_final.spef \
 	  "$(ECO_DIR)/6_repaired.odb $(ECO_INPUTS) flow/finish.tcl flow/names.tcl $(COMMON_TCL)" "$(KIT_SETTINGS)" \
 	  $(ECO_ENV) $(OPENROAD) flow/finish.tcl
