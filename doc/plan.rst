@@ -814,10 +814,20 @@ M7, in the router's estimates and in extraction.
   that it resized given their routed master back) and those nets are
   routed again. Then the drivers of nets over the slew limit are sized up
   on the extracted route, and setup is repaired once more by sizing and
-  pin swaps only. Last, a clock leaf whose registers see more than 55 ps
-  of slew is split, its far registers given a buffer of their own, and
-  hold is repaired on that route's extraction. A step that leaves markers or stops hands on the last
-  clean route. The frozen flow's routed repair works the same way.
+  pin swaps only; the frozen flow does this after an undo only, the top's
+  ECO on its repair's own route as well. Next, a clock leaf with a
+  register clock pin over 55 ps of slew at TT (macros left out) is split,
+  its far registers given a buffer of their own, and hold is repaired on
+  that route's extraction. Last, at the top only, the ECO buffers each net
+  still within 5% of the slew limit whose driver cannot be sized up (a
+  flip-flop, or the largest buffer), halfway between the driver and its
+  far loads, and gives the clock leaves whose port registers arrive over
+  50 ps before the mean at SS (halfway between early and late arrival,
+  against the mean clock arrival that the SDC's port budgets count from)
+  a buffer ahead of their drivers, and repairs hold where it fell below
+  zero. A step that leaves markers or
+  stops hands on the last clean route. The frozen flow's routed repair
+  works the same way up to the clock leaves.
 - The flow maps and repairs with LVT and RVT cells only, so no banned cell
   can be picked, and the updated Liberty no longer holds them either. The
   banned count is therefore expected to be zero at both levels, and a

@@ -22,7 +22,15 @@ and stood at 1,145 markers after 45 minutes, when the run was stopped.
 The lane passes sign-off at 38.1 ps of clock slew at TT (clean-signoff-3),
 so the split was needless. The same database read at TT alone, with the
 register files left out, gives 38.1 ps, the sign-off figure; at TT with
-them it gives 100.2 ps on the register files' rclk pins, which sign-off
-does not hold to the 60 ps limit. The step now judges leaves at TT
+them it gives 100.2 ps on the register files' rclk pins, which sign-off's
+38.1 ps leaves out. The step now judges leaves at TT
 without the macros (``flow/clock_leaves.tcl``), and on this lane route it
 finds none.
+
+``make signoff`` was then started again in the same clone and build
+folder after the clone was moved to 4a072b7 (later 628720a, which changes
+only the ECO's makefile and records). Every stage before the lane's
+routed repair has the same inputs at those commits and was kept ("inputs
+unchanged"); the lane's routed repair and everything after it ran at the
+new commit. That run had reached the top's detailed route when this
+record was written.

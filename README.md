@@ -88,29 +88,54 @@ Open (signoff/pending, records in runs/):
 
 | Miss | Best make-built figure | Attempts | What limits it |
 |---|---|---|---|
-| Clock slew at TT on the gated registers of `g_skid[3]` | 133.8 ps on 109 pins frozen, 144.7 ps after the update (clean-signoff-3) | small leaves (top-route-3); buffers among the far registers before routing (top-route-9 to top-route-12); spill RAMs back to back (top-route-24); leaves moved to M4 and M5 (top-route-27) | the registers stand on both sides of the low spill RAM, and each leaf has about 120 um of wire round its end |
-| Port register skew at SS | 64.2 ps on 5 of 699 frozen, 68.5 ps on 15 after the update | leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps) | one slow leaf of ingress registers |
-| Slew after the update | 2 pins, worst 0.325 ns | the routed sizing's driver step, which did not run in the ECO because its repair needed no undo | the raised wire capacitance on a few long nets |
+| Clock slew at TT on the gated registers of `g_skid[3]` | 133.8 ps on 109 pins frozen, 144.7 ps after the update (clean-signoff-3) | small leaves (top-route-3); buffers among the far registers before routing (top-route-9 to top-route-12); spill RAMs back to back (top-route-24); leaves moved to M4 and M5 (top-route-27); routed clock step (top-route-29 to top-route-31, partial runs: passes) | the registers stand on both sides of the low spill RAM, and each leaf has about 120 um of wire round its end |
+| Port register skew at SS | 64.2 ps on 5 of 699 frozen, 68.5 ps on 15 after the update | leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps); routed clock step (top-route-31: 56.6 ps, passes); the ECO's leaf delay (top-eco-5 and top-eco-6, partial runs: passes) | frozen, one slow leaf of ingress registers; after the update, the egress data registers' leaves arrive early |
+| Slew after the update | 2 pins, worst 0.325 ns | routed sizing on the ECO's own route (top-eco-4: the drivers cannot be sized up); a buffer between driver and far loads (top-eco-5 and top-eco-6, partial runs: passes) | a scan flip-flop's QN and a BUFx24 into long wires |
 
-A routed clock step (`flow/routed_clock.tcl`, commit bee1cff, merged
-after release 1.0 and not part of clean-signoff-3) splits each failing
-leaf, giving its
-far registers a buffer of their own, and then repairs hold on the split
-route's extraction. On top-route-22's route every timing, clock and
-electrical item of the top then passes: setup +44.9 ps, hold +10.7 ps,
-clock slew 46.9 ps, port register skew 56.4 ps (top-route-29, a partial
-sign-off run). On clean-signoff-3's make-built top it gave setup +39.7
-ps, hold +10.6 ps, clock slew 46.9 ps and port register skew 56.4 ps,
-with every timing, clock and electrical item passing (top-route-30, also
-a partial run). It has not run in a clean-checkout `make signoff`, and not
-after the kit update; that run is the next step.
+Since release 1.0 three steps were added for these misses, each so far
+tried by hand on clean-signoff-3's make-built databases with partial
+sign-off runs (timing, clocks and electrical), not yet in one
+clean-checkout `make signoff`:
+
+- The routed clock step (`flow/routed_clock.tcl`, bee1cff, and
+  `flow/clock_leaves.tcl`, ec9a668) splits each clock leaf with a
+  register clock pin over 55 ps at TT, giving its far registers a buffer
+  of their own, and repairs hold on the split route's extraction. On
+  clean-signoff-3's top every timing, clock and electrical item then
+  passes: setup +39.8 ps, hold +10.4 ps, clock slew 47.9 ps, port register
+  skew 56.6 ps against 58.8 ps (top-route-31). Its first form judged the
+  leaves at the slow corner and split three lane leaves for the register
+  files' clock pins, whose route did not converge (clean-signoff-4,
+  stopped).
+- The ECO runs the routed sizing on its repair's own route too
+  (1c4b079), and then a last step (`eco/eco_repair.tcl`, 4a072b7) that
+  buffers nets over the slew margin whose driver cannot be sized up and
+  delays clock leaves whose port registers arrive over 50 ps before the
+  mean at SS. Both run at the top only (628720a): on the lane their
+  incremental routes did not converge (lane-eco-3), and the lane's ECO
+  passes without them.
+- On top-route-31's route the whole ECO repair chain then passes every
+  timing, clock and electrical item of the updated top: setup +22.5 ps,
+  hold +7.2 ps, no slew pin, clock slew 51.9 ps, port register skew 46.2
+  ps (top-eco-6).
+
+`make signoff` from a clean checkout with these steps was started at
+4a072b7 (clean-signoff-4's folder, see its record) and had not finished
+when this README was written.
 
 Weaknesses found and not fixed: the routed repair's first session repairs
 on the extraction alone, so a net that it changes has no parasitics
 (found by reasoning, as in top-route-18); `make flat-timing` depends only
 on the kit, so on its own it can read a stale netlist and parasitics; the
 top's detailed route does not repeat byte for byte beside other runs; the
-ECO's routed repair sizes slew drivers only after an undo.
+frozen flow sizes slew drivers only after an undo; on the lane every
+incremental route tried so far (routed clock step, ECO sizing, ECO
+buffer) stopped at DRT-1231 on u_queue.entry_index[187]/SI, for a cause
+not found; the frozen top's port register skew passes by 2.2 ps only
+(top-route-31), and the leaf delay that would widen it runs only in the
+ECO; `eco/eco_repair.tcl` repeats the clock step's legalize-and-route
+block instead of sharing it, since sharing would change the inputs of the
+frozen stages of the run in progress.
 
 ## Using the repository
 
