@@ -63,6 +63,27 @@ sense.
 All figures are clean-signoff-3's (runs/clean-signoff-3.rst), and
 runs/signoff.csv holds them.
 
+## After release 1.0: clean-signoff-5
+
+`make signoff` from a clean checkout with the routed clock step and the
+ECO's last step (flow of 628720a; runs/clean-signoff-5.rst) built both
+levels in both states. The lane and the lane's ECO give SIGNOFF PASS in
+its own sign-off phase. Sign-off runs started by hand on the tops that it
+built passed every check but the pending rows of the misses that it
+closed: the frozen top with setup +46.4 ps, hold +9.9 ps, clock slew 47.8
+ps and port register skew 56.5 ps, the updated top with no slew pin and
+no clock miss. Those rows were removed (9d19db1, ee03643). Run again
+after that, the frozen top gave SIGNOFF PASS (29 groups). For the
+updated top the rerun had not ended when this README was written; its
+first run had passed, besides electrical and clocks, the size, design,
+structure, frozen, parasitics, slack, corners, grid, placement,
+crossings, bench, LVS, exceptions, constrained, sdc and coverage groups,
+with DRC, IR, mutants, gate-level simulation and the rest still running.
+The run's own sign-off of the tops and its own checks had not ended
+either, and `signoff run --release` has not run, so release 1.0 stays
+the release. The sections below and the table above describe release 1.0
+and the state before this run.
+
 ## What is closed and what is open
 
 Closed:
