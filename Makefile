@@ -221,7 +221,7 @@ lane-views:
 ci-flow:
 	@$(MAKE) --no-print-directory place LEVEL=gue_lane
 
-.PHONY: kit synth floorplan pdn place cts route repair finish gds image image-routed abstract views lane-views lane-gds flat-timing ir-sources signoff ci-flow check-targets ci
+.PHONY: kit synth floorplan pdn place cts route repair finish gds image image-routed abstract views lane-views lane-gds flat-timing flat-timing-eco ir-sources signoff ci-flow check-targets ci
 
 # OWN CHECKS
 include tests/checks.mk
@@ -243,13 +243,21 @@ FLAT_LANE_NETLIST ?= $(BUILD_DIR)/gue_lane/6_final.v
 FLAT_TOP_SPEF ?= $(BUILD_DIR)/gue_top/6_final.spef
 FLAT_LANE_SPEF ?= $(BUILD_DIR)/gue_lane/6_final.spef
 FLAT_DIR ?= $(BUILD_DIR)/flat_timing
+# The make target that builds the netlists and parasitics read, run first at
+# both levels; every stage whose inputs are unchanged is kept. Empty when the
+# caller has built them (flat-timing-eco) or names files of its own.
+FLAT_BUILD ?= finish
+# The Liberty copies read: the frozen kit, or the updated one for the ECO.
+FLAT_KIT_DIR ?= $(KIT_DIR)
 
 flat-timing: kit
+	@$(if $(FLAT_BUILD),$(MAKE) --no-print-directory $(FLAT_BUILD) LEVEL=gue_lane && \
+	  $(MAKE) --no-print-directory $(FLAT_BUILD) LEVEL=gue_top)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	    env KIT_DIR=$(FLAT_KIT_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	      TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF) \
 	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \
 	    result=$$?; \
@@ -258,6 +266,16 @@ flat-timing: kit
 	  done; \
 	done; \
 	exit $$status
+
+# The ECO'd hierarchy, on the updated kit's Liberty: both levels' ECO first,
+# then the flat run with nothing left for it to build.
+flat-timing-eco:
+	@$(MAKE) --no-print-directory eco LEVEL=gue_lane
+	@$(MAKE) --no-print-directory eco LEVEL=gue_top
+	@$(MAKE) --no-print-directory flat-timing FLAT_BUILD= FLAT_DIR=$(BUILD_DIR)/flat_timing_eco \
+	  FLAT_KIT_DIR=$(ECO_KIT_DIR) \
+	  FLAT_TOP_NETLIST=$(BUILD_DIR)/gue_top_eco/6_final.v FLAT_LANE_NETLIST=$(BUILD_DIR)/gue_lane_eco/6_final.v \
+	  FLAT_TOP_SPEF=$(BUILD_DIR)/gue_top_eco/6_final.spef FLAT_LANE_SPEF=$(BUILD_DIR)/gue_lane_eco/6_final.spef
 
 # IR SOURCES
 # The top's bump feed points for sign-off, written from its power grid.
@@ -284,9 +302,7 @@ OWN_CHECKS = \
   "$(MAKE) --no-print-directory scan-shift LEVEL=gue_top" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=final" \
-  "$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco KIT_DIR=$(abspath $(BUILD_DIR))/kit_eco \
-    FLAT_TOP_NETLIST=$(BUILD_DIR)/gue_top_eco/6_final.v FLAT_LANE_NETLIST=$(BUILD_DIR)/gue_lane_eco/6_final.v \
-    FLAT_TOP_SPEF=$(BUILD_DIR)/gue_top_eco/6_final.spef FLAT_LANE_SPEF=$(BUILD_DIR)/gue_lane_eco/6_final.spef" \
+  "$(MAKE) --no-print-directory flat-timing-eco" \
   "$(MAKE) --no-print-directory banned-cells" \
   "$(MAKE) --no-print-directory macro-placement" \
   "$(MAKE) --no-print-directory own-check-faults"
