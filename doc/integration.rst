@@ -53,15 +53,14 @@ or added stay where they were, so the ECO'd views drop into the same
 floorplan. The chip's own timing must use the updated kit too, since the
 block's views after the ECO are characterized on it.
 
-The top's views of this hand-off are not signed off. They come from
-``make signoff`` on a clean checkout (``clean-signoff-3``), in both
-states. Their open misses, which the chip must allow for until a
-signed-off top replaces them, are listed in ``signoff/pending``: clock
-slew of about 135 ps (145 ps after the update) on one skid buffer's gated
-registers, port register skew of 64 ps (68 ps after the update) against
-58.8 ps on a few ingress registers, and two pins slightly over the slew
-limit after the update. Setup (+40.1 and +23.1 ps), hold and flat timing
-across the hierarchy pass in both states.
+The views of this hand-off are signed off in both states. They come from
+``make signoff`` in a build folder that started empty
+(``clean-signoff-5``), where ``signoff run`` gave SIGNOFF PASS for both
+levels in both states. Setup slack at SS is +37.7 ps in the lane and
++46.4 ps at the top, +9.0 and +32.4 ps after the update; hold, clock
+slew, port register skew and flat timing across the hierarchy pass in
+both states. The top's port register skew is 56.5 ps against 58.8 ps
+before the update and 48.1 ps after it.
 
 Clocks
 ------
@@ -195,6 +194,9 @@ Known risks
 - The raised wire capacitance of the kit update took 28.7 ps of the
   lane's 37.7 ps setup slack at SS (``lane-eco-1``). A chip that adds
   load on the lane's paths, or a later kit change, has little room left.
+- The frozen top's port register skew at SS is 56.5 ps against the 58.8 ps
+  limit (``clean-signoff-5``). The chip's timing of the top's ports
+  should use the views' own clock insertion, not an ideal clock.
 - The changed-ID credits between lane and top (eight per lane) sustain one
   ID per lane per cycle while the credit loop stays within eight cycles.
   A longer loop would lower the throughput of workloads whose updates

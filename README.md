@@ -17,86 +17,74 @@ update (no SLVT flip-flops, latches or clock gates, no drive-1 SLVT
 buffers or inverters, more wire capacitance) is absorbed by an ECO on the
 routed databases of both levels.
 
-![Routed top, run clean-signoff-3](doc/images/gue_top_routed.png)
+![Routed top, run clean-signoff-5](doc/images/gue_top_routed.png)
 
-*Routed top of release 1.0 (run clean-signoff-3), placement density with
-the metal hidden:
-the four lanes over the 70 um band with the retire banks and spill RAMs.*
+*Routed top of release 1.1 (run clean-signoff-5), placement density with
+the metal hidden: the four lanes over the 70 um band, with the retire
+banks and spill RAMs below.*
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 37b1759 (tag v1.0). Its flow is that of commit
-24e7cb7, since the commits between add only records and documents. Its
-figures come from clean-signoff-3, one `make signoff` from a clean
-checkout of 24e7cb7 that built both levels in both states to GDS and
-views, ran `signoff` on the four configurations and ran the project's own
-checks. The routed clock step described under Open came after the
-release.
+Release 1.1 is tag v1.1. Every stage of its build has the inputs and
+settings of commit efe6651 (the commits after it add records and
+documents only). Its figures come from clean-signoff-5
+(runs/clean-signoff-5.rst): `make signoff` in one clone whose build
+folder started empty, which built both levels in both states to GDS and
+views, ran `signoff run` on the four configurations and ran the
+project's own checks. The run was stopped once, in the lane's routed
+clock step, and started again on later commits: the stages before that
+step were kept, since their inputs were unchanged, and every later stage
+ran once. Its last `make signoff`, at efe6651, found every stage's inputs
+unchanged, ran the sign-off phase again and ended `signoff: 17 passed, 0
+failed`.
 
-The design is not signed off. The lane gives SIGNOFF PASS in both states.
-The top does not, in either state: its clock slew on one skid buffer's
-gated registers and the port register skew of one ingress leaf stay
-open, and after the kit update two pins miss the slew limit. Every other
-check of the top passes in both states, and so does every own check,
-flat timing included. `signoff run --release` was not run, since it
-needs every item closed. The SRAM views are typical only (derated by
-10%), so every timing figure that involves a macro is an estimate in that
-sense.
+The design is signed off in both states. `signoff run` gives SIGNOFF
+PASS for gue_lane, gue_top, gue_lane_eco and gue_top_eco, and `signoff
+run --release` on the same databases, from the project's working copy
+at ecfe747 with the lock and record checks passing, gives SIGNOFF PASS
+for all four (29, 30, 30 and 31 groups). signoff/pending is empty. The SRAM views
+are typical only (derated by 10%), so every timing figure that involves a
+macro is an estimate in that sense.
 
 | Target (specification) | Frozen | After the kit update |
 |---|---|---|
-| Setup slack at SS (850 MHz) | lane +37.7 ps; top +40.1 ps | lane +9.0 ps; top +23.1 ps |
-| Hold slack at every corner | lane +7.7 ps; top +10.3 ps | lane +8.6 ps; top +8.8 ps |
-| Port register skew, 5% of the period (58.8 ps) | lane passes; top 64.2 ps on 5 of 699 (open) | lane passes; top 68.5 ps on 15 of 699 (open) |
-| Clock slew at most 60 ps (TT) | lane 38.1 ps; top 133.8 ps on 109 pins (open) | lane 40.5 ps; top 144.7 ps on 110 pins (open) |
-| Slew, capacitance, fanout | pass at both levels | lane passes; top 2 slew pins, worst 0.325 ns (open) |
-| Flat timing of the hierarchy, SS and FF | passes | passes |
+| Setup slack at SS (850 MHz) | lane +37.7 ps; top +46.4 ps | lane +9.0 ps; top +32.4 ps |
+| Hold slack at every corner | lane +7.7 ps; top +9.9 ps | lane +8.6 ps; top +7.1 ps |
+| Port register skew at SS, 5% of the period (58.8 ps) | lane 18.5 ps; top 56.5 ps | lane 18.4 ps; top 48.1 ps |
+| Clock slew at most 60 ps (TT) | lane 38.1 ps; top 47.8 ps | lane 40.5 ps; top 51.7 ps |
+| Slew, capacitance, fanout | pass at both levels | pass at both levels |
+| Flat timing of the hierarchy, SS and FF, both modes | passes: setup +41.5 ps, hold +7.0 ps | passes: setup +12.9 ps, hold +7.1 ps |
 | Four updates per cycle | 4.0000 (bench) | 4.0000 |
-| Static IR drop (0.9% lane, 2.1% top) | lane 0.799%; top 1.34% VDD, 1.69% VSS | lane 0.799%; top 1.35%, 1.70% |
+| Static IR drop (0.9% lane, 2.1% top) | lane 0.799% VDD, 0.719% VSS; top 1.34%, 1.69% | lane 0.799%, 0.719%; top 1.35%, 1.70% |
+| Power (TT, bench activity) | lane 36.1 mW; top 184.5 mW | lane 36.2 mW; top 185.0 mW |
 | Lane outline 115.29 x 77.22 um | 8,902.7 um2 | unchanged |
 | SLVT at most 35% of cells | 0.0% at both levels | 0.0% |
 | No banned cell after the update | | 0 at both levels |
 | Outlines, pins and macros unchanged by the ECO | | pass at both levels |
 | DRC and LVS | pass at both levels | pass at both levels |
-| `signoff run` | lane SIGNOFF PASS; top not signed off | lane SIGNOFF PASS; top not signed off |
+| `signoff run` | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
 
-All figures are clean-signoff-3's (runs/clean-signoff-3.rst), and
-runs/signoff.csv holds them.
+All figures are clean-signoff-5's sign-off runs in its last `make
+signoff`, and runs/signoff.csv holds them. The ECO changed nothing in
+the lane (its setup slack fell from +37.7 to +9.0 ps by the wire
+capacitance alone) and, at the top, added 30 cells, resized 25, moved 13
+and routed 110 nets again.
 
-## After release 1.0: clean-signoff-5
-
-`make signoff` from a clean checkout with the routed clock step and the
-ECO's last step (flow of 628720a; runs/clean-signoff-5.rst) built both
-levels in both states. The lane and the lane's ECO give SIGNOFF PASS in
-its own sign-off phase. Sign-off runs started by hand on the tops that it
-built passed every check but the pending rows of the misses that it
-closed: the frozen top with setup +46.4 ps, hold +9.9 ps, clock slew 47.8
-ps and port register skew 56.5 ps, the updated top with no slew pin and
-no clock miss. Those rows were removed (9d19db1, ee03643). Run again
-after that, the frozen top gave SIGNOFF PASS (29 groups). For the
-updated top the rerun had not ended when this README was written; its
-first run had passed, besides electrical and clocks, the size, design,
-structure, frozen, parasitics, slack, corners, grid, placement,
-crossings, bench, LVS, exceptions, constrained, sdc and coverage groups,
-with DRC, IR, mutants, gate-level simulation and the rest still running.
-The run's own sign-off of the tops and its own checks had not ended
-either, and `signoff run --release` has not run, so release 1.0 stays
-the release. The sections below and the table above describe release 1.0
-and the state before this run.
+Release 1.0 (commit 37b1759, tag v1.0, run clean-signoff-3) was not
+signed off: the top's clock slew on one skid buffer's gated registers
+(133.8 ps, 144.7 ps after the update), the port register skew of one
+ingress leaf (64.2 ps, 68.5 ps after the update) and two slew pins after
+the update were open. Release 1.1 closes them with the routed clock step
+and the ECO's last step described below.
 
 ## What is closed and what is open
 
-Closed:
+Closed, in both states (clean-signoff-5):
 
-- The lane in both states: SIGNOFF PASS, no cell changed by its ECO, and
-  outline, pins and macros unchanged (clean-signoff-3, as in
-  lane-signoff-4 and lane-eco-2).
-- At the top, in both states: setup, hold, DRC, LVS, IR drop, power,
-  equivalence, gate-level simulation, mutants, crossings, and the frozen
-  outline, pins and macros after the update. Setup and slew close through
-  the routed repair: where its incremental route leaves markers it is
-  undone there, then the drivers of nets over the slew limit are sized up
-  and setup is repaired by sizing alone (commits 9c1d6fa and 24e7cb7).
+- Both levels: SIGNOFF PASS, with setup, hold, clock slew, port register
+  skew, slew, capacitance and fanout, DRC, LVS, IR drop, power,
+  equivalence, gate-level simulation, mutants, crossings, and, after the
+  update, the frozen outline, pins and macros.
 - Own checks: flat timing, scan shift through every chain, the four-state
   reset run, check-targets, the Vt mix, the banned-cell count and the
   macro placement check, each seen to fail on a bad input (`make
@@ -105,58 +93,42 @@ Closed:
   build/kit_eco), and the views of both levels in both states
   (build/LEVEL/views and build/LEVEL_eco/views).
 
-Open (signoff/pending, records in runs/):
+Open: nothing in signoff/pending. What closed the misses of release 1.0:
 
-| Miss | Best make-built figure | Attempts | What limits it |
-|---|---|---|---|
-| Clock slew at TT on the gated registers of `g_skid[3]` | 133.8 ps on 109 pins frozen, 144.7 ps after the update (clean-signoff-3) | small leaves (top-route-3); buffers among the far registers before routing (top-route-9 to top-route-12); spill RAMs back to back (top-route-24); leaves moved to M4 and M5 (top-route-27); routed clock step (top-route-29 to top-route-31, partial runs: passes) | the registers stand on both sides of the low spill RAM, and each leaf has about 120 um of wire round its end |
-| Port register skew at SS | 64.2 ps on 5 of 699 frozen, 68.5 ps on 15 after the update | leaf sized up after routing (top-route-23: passes, but hold fell to -8.1 ps); routed clock step (top-route-31: 56.6 ps, passes); the ECO's leaf delay (top-eco-5 and top-eco-6, partial runs: passes) | frozen, one slow leaf of ingress registers; after the update, the egress data registers' leaves arrive early |
-| Slew after the update | 2 pins, worst 0.325 ns | routed sizing on the ECO's own route (top-eco-4: the drivers cannot be sized up); a buffer between driver and far loads (top-eco-5 and top-eco-6, partial runs: passes) | a scan flip-flop's QN and a BUFx24 into long wires |
+- The routed clock step (`flow/routed_clock.tcl` and
+  `flow/clock_leaves.tcl`) splits each clock leaf with a register clock
+  pin over 55 ps at TT, giving its far registers a buffer of their own,
+  and repairs hold on the split route's extraction. In clean-signoff-5
+  it split 16 top leaves (worst 134.5 ps before) and found none in the
+  lane.
+- The ECO runs the routed sizing on its repair's own route, and then a
+  last step (`eco/eco_repair.tcl`) that buffers nets over the slew margin
+  whose driver cannot be sized up (two scan flip-flops' QN and a BUFx24)
+  and delays clock leaves whose port registers arrive over 50 ps before
+  the mean at SS (the 16 leaves of the egress data registers, -59.7 ps
+  before, behind one buffer). Both run at the
+  top only: on the lane their incremental routes did not converge
+  (lane-eco-3), and the lane's ECO passes without them.
 
-Since release 1.0 three steps were added for these misses, each so far
-tried by hand on clean-signoff-3's make-built databases with partial
-sign-off runs (timing, clocks and electrical), not yet in one
-clean-checkout `make signoff`:
+Margins and weaknesses found and not fixed:
 
-- The routed clock step (`flow/routed_clock.tcl`, bee1cff, and
-  `flow/clock_leaves.tcl`, ec9a668) splits each clock leaf with a
-  register clock pin over 55 ps at TT, giving its far registers a buffer
-  of their own, and repairs hold on the split route's extraction. On
-  clean-signoff-3's top every timing, clock and electrical item then
-  passes: setup +39.8 ps, hold +10.4 ps, clock slew 47.9 ps, port register
-  skew 56.6 ps against 58.8 ps (top-route-31). Its first form judged the
-  leaves at the slow corner and split three lane leaves for the register
-  files' clock pins, whose route did not converge (clean-signoff-4,
-  stopped).
-- The ECO runs the routed sizing on its repair's own route too
-  (1c4b079), and then a last step (`eco/eco_repair.tcl`, 4a072b7) that
-  buffers nets over the slew margin whose driver cannot be sized up and
-  delays clock leaves whose port registers arrive over 50 ps before the
-  mean at SS. Both run at the top only (628720a): on the lane their
-  incremental routes did not converge (lane-eco-3), and the lane's ECO
-  passes without them.
-- On top-route-31's route the whole ECO repair chain then passes every
-  timing, clock and electrical item of the updated top: setup +22.5 ps,
-  hold +7.2 ps, no slew pin, clock slew 51.9 ps, port register skew 46.2
-  ps (top-eco-6).
-
-`make signoff` from a clean checkout with these steps was started at
-4a072b7 (clean-signoff-4's folder, see its record) and had not finished
-when this README was written.
-
-Weaknesses found and not fixed: the routed repair's first session repairs
-on the extraction alone, so a net that it changes has no parasitics
-(found by reasoning, as in top-route-18); `make flat-timing` depends only
-on the kit, so on its own it can read a stale netlist and parasitics; the
-top's detailed route does not repeat byte for byte beside other runs; the
-frozen flow sizes slew drivers only after an undo; on the lane every
-incremental route tried so far (routed clock step, ECO sizing, ECO
-buffer) stopped at DRT-1231 on u_queue.entry_index[187]/SI, for a cause
-not found; the frozen top's port register skew passes by 2.2 ps only
-(top-route-31), and the leaf delay that would widen it runs only in the
-ECO; `eco/eco_repair.tcl` repeats the clock step's legalize-and-route
-block instead of sharing it, since sharing would change the inputs of the
-frozen stages of the run in progress.
+- The frozen top's port register skew passes by 2.3 ps (56.5 ps against
+  58.8 ps), and the leaf delay that would widen it runs only in the ECO.
+  The ECO'd top's setup slack (+32.4 ps) and the lane ECO's (+9.0 ps)
+  leave little room for a later kit change.
+- The routed repair's first session repairs on the extraction alone, so
+  a net that it changes has no parasitics (found by reasoning, as in
+  top-route-18).
+- The top's detailed route does not repeat byte for byte beside other
+  runs.
+- The frozen flow sizes slew drivers only after an undo.
+- On the lane every incremental route tried so far (routed clock step,
+  ECO sizing, ECO buffer) stopped at DRT-1231 on
+  u_queue.entry_index[187]/SI. The flow then routes that cell's nets
+  again and starts over, but the route stood at 636 markers (lane-eco-3);
+  the cause was not found.
+- `eco/eco_repair.tcl` repeats the clock step's legalize-and-route block
+  instead of sharing it.
 
 ## Using the repository
 
@@ -177,7 +149,8 @@ copied into the repository.
 | `make check-targets LEVEL=...` | Floorplan and scan targets on the placed database |
 | `make vt-mix LEVEL=...` | Threshold-voltage mix of the final (or placed) database |
 | `make scan-shift LEVEL=...` | Shift simulation through every chain of the routed netlist |
-| `make flat-timing` | The whole hierarchy in OpenSTA, both corners and modes |
+| `make flat-timing` | Both levels to their netlists and parasitics, then the whole hierarchy in OpenSTA, both corners and modes |
+| `make flat-timing-eco` | The same for both levels after the kit update, on the updated Liberty |
 | `make fourstate` | Four-state (Icarus) reset simulation |
 | `make ir-sources` | Writes the top's bump sources for sign-off from its power grid |
 | `make model` | Both Murphi models (not in CI, about six minutes) |
