@@ -97,6 +97,12 @@ those described above; the sign-off phase ran in full::
   signoff: run 4: SIGNOFF PASS gue_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
   signoff: 17 passed, 0 failed
 
+The same ``make signoff`` at ecfe747, whose makefile makes flat timing
+build the netlists and parasitics that it reads (dfea5c3), again kept
+every stage (187 stages reported ``inputs unchanged``) and ended the same
+way: four SIGNOFF PASS lines as above and ``signoff: 17 passed, 0
+failed``, with the same figures.
+
 The 13 own checks passed: check-targets at both levels and on the
 routed top, the Vt mix at both levels, the four-state reset run, scan
 shift at both levels, flat timing in both states, the banned-cell count,

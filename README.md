@@ -26,17 +26,18 @@ banks and spill RAMs below.*
 ## Release 1.1
 
 Release 1.1 is tag v1.1. Every stage of its build has the inputs and
-settings of commit efe6651 (the commits after it add records and
-documents only). Its figures come from clean-signoff-5
+settings of commit efe6651; the commits after it change only how `make
+flat-timing` is called (dfea5c3), records and documents. Its figures come from clean-signoff-5
 (runs/clean-signoff-5.rst): `make signoff` in one clone whose build
 folder started empty, which built both levels in both states to GDS and
 views, ran `signoff run` on the four configurations and ran the
 project's own checks. The run was stopped once, in the lane's routed
 clock step, and started again on later commits: the stages before that
 step were kept, since their inputs were unchanged, and every later stage
-ran once. Its last `make signoff`, at efe6651, found every stage's inputs
-unchanged, ran the sign-off phase again and ended `signoff: 17 passed, 0
-failed`.
+ran once. `make signoff` run again at efe6651 and at ecfe747 (the
+flow's last change, which makes flat timing build what it reads) found
+every stage's inputs unchanged, ran the sign-off phase in full and ended
+`signoff: 17 passed, 0 failed` both times.
 
 The design is signed off in both states. `signoff run` gives SIGNOFF
 PASS for gue_lane, gue_top, gue_lane_eco and gue_top_eco, and `signoff
@@ -64,8 +65,9 @@ macro is an estimate in that sense.
 | DRC and LVS | pass at both levels | pass at both levels |
 | `signoff run` | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
 
-All figures are clean-signoff-5's sign-off runs in its last `make
-signoff`, and runs/signoff.csv holds them. The ECO changed nothing in
+All figures are clean-signoff-5's, from the sign-off runs and own checks
+of its `make signoff` at ecfe747 (equal to those at efe6651), and
+runs/signoff.csv holds them. The ECO changed nothing in
 the lane (its setup slack fell from +37.7 to +9.0 ps by the wire
 capacitance alone) and, at the top, added 30 cells, resized 25, moved 13
 and routed 110 nets again.
