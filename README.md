@@ -25,9 +25,10 @@ banks and spill RAMs below.*
 
 ## Release 1.1
 
-Release 1.1 is tag v1.1. Every stage of its build has the inputs and
-settings of commit efe6651; the commits after it change only how `make
-flat-timing` is called (dfea5c3), records and documents. Its figures come from clean-signoff-5
+Release 1.1 is commit f6ef6d0 (tag v1.1). Every stage of its build has
+the inputs and settings of commit efe6651; the commits after it change
+only how `make flat-timing` is called (dfea5c3), records and documents.
+Its figures come from clean-signoff-5
 (runs/clean-signoff-5.rst): `make signoff` in one clone whose build
 folder started empty, which built both levels in both states to GDS and
 views, ran `signoff run` on the four configurations and ran the
