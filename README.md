@@ -38,7 +38,9 @@ step were kept, since their inputs were unchanged, and every later stage
 ran once. `make signoff` run again at efe6651 and at ecfe747 (the
 flow's last change, which makes flat timing build what it reads) found
 every stage's inputs unchanged, ran the sign-off phase in full and ended
-`signoff: 17 passed, 0 failed` both times.
+`signoff: 17 passed, 0 failed` both times. The lane, rebuilt at ecfe747
+in an empty folder, came out byte for byte equal to clean-signoff-5's
+(lane-repeat-1); the top was not rebuilt so.
 
 The design is signed off in both states. `signoff run` gives SIGNOFF
 PASS for gue_lane, gue_top, gue_lane_eco and gue_top_eco, and `signoff
@@ -122,8 +124,9 @@ Margins and weaknesses found and not fixed:
 - The routed repair's first session repairs on the extraction alone, so
   a net that it changes has no parasitics (found by reasoning, as in
   top-route-18).
-- The top's detailed route does not repeat byte for byte beside other
-  runs.
+- The top's detailed route did not repeat byte for byte beside other
+  runs in earlier trials, while the lane's repeats exactly
+  (lane-repeat-1).
 - The frozen flow sizes slew drivers only after an undo.
 - On the lane every incremental route tried so far (routed clock step,
   ECO sizing, ECO buffer) stopped at DRT-1231 on
