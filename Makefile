@@ -182,11 +182,16 @@ VIEW_TARGET_4_place = place
 VIEW_INPUTS = $(LEVEL_DIR)/$(if $(filter 6_final,$(VIEW_STAGE)),final,$(VIEW_STAGE)).odb $(if $(filter 6_final,$(VIEW_STAGE)),$(LEVEL_DIR)/6_final.spef) \
   $(LEVEL_VIEWS) flow/abstract.tcl $(COMMON_TCL) $(RC_INPUT)
 VIEW_SETTINGS = $(KIT_SETTINGS) $(VIEW_STAGE)
+# Every LEF written is held to the M7 reservation: at the top no M7 shape
+# over a reserved stripe, in the lane no M7 shape at all.
+LEF_M7_CHECK = python3 scripts/check_lef_m7.py $(LEVEL) $(1)$(if $(filter gue_top,$(LEVEL)), \
+  $(TOP_M7_RESERVED_PERIOD_UM) $(TOP_M7_RESERVED_WIDTH_UM))
 
 abstract:
 	@$(MAKE) --no-print-directory $(VIEW_TARGET_$(VIEW_STAGE)) LEVEL=$(LEVEL)
 	@$(STAGE) 7_abstract_lef $(LEVEL_DIR)/$(LEVEL).lef "$(VIEW_INPUTS)" "$(VIEW_SETTINGS) lef" \
 	  env VIEW_STAGE=$(VIEW_STAGE) VIEW_KIND=lef $(OPENROAD) flow/abstract.tcl
+	@$(call LEF_M7_CHECK,$(LEVEL_DIR)/$(LEVEL).lef)
 	@for corner in SS TT FF; do \
 	  $(STAGE) 7_abstract_$$corner $(LEVEL_DIR)/$(LEVEL)_$$corner.lib "$(VIEW_INPUTS) $(SDC_FILE)" \
 	    "$(VIEW_SETTINGS) lib $$corner" \
@@ -303,6 +308,13 @@ OWN_CHECKS = \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=final" \
   "$(MAKE) --no-print-directory flat-timing-eco" \
+  "$(MAKE) --no-print-directory check-targets-eco LEVEL=gue_lane" \
+  "$(MAKE) --no-print-directory check-targets-eco LEVEL=gue_top" \
+  "$(MAKE) --no-print-directory vt-mix-eco LEVEL=gue_lane" \
+  "$(MAKE) --no-print-directory vt-mix-eco LEVEL=gue_top" \
+  "$(MAKE) --no-print-directory fourstate-eco" \
+  "$(MAKE) --no-print-directory scan-shift-eco LEVEL=gue_lane" \
+  "$(MAKE) --no-print-directory scan-shift-eco LEVEL=gue_top" \
   "$(MAKE) --no-print-directory banned-cells" \
   "$(MAKE) --no-print-directory macro-placement" \
   "$(MAKE) --no-print-directory own-check-faults"

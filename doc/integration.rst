@@ -21,8 +21,10 @@ View                Content                        File
 =================== ============================== ================================
 GDS                 layout; the top's holds the    ``LEVEL.gds``
                     lane's, SRAM cells are empty
-LEF                 abstract with pins and         ``LEVEL.lef``
-                    blockages on every used layer
+LEF                 abstract with pins, one        ``LEVEL.lef``
+                    blockage over each used layer
+                    but M7, whose blockages are
+                    the block's own M7 shapes
 Liberty             timing model at SS, TT and FF, ``LEVEL_SS.lib`` and so on
                     one OpenROAD session a corner
 Netlist             Verilog after routing, without ``LEVEL.v``
@@ -136,7 +138,10 @@ One third of the M7 tracks are left to the tile network's feedthroughs, in
 (20 of every 60 tracks). The block places no metal in them, and the LEF
 shows them as free of obstruction. The chip must route its feedthroughs
 inside the stripes only, because the other two thirds carry the block's
-buses and power vias.
+buses and power vias, which the LEF shows as M7 blockages. Each LEF is
+checked for this as it is written (``scripts/check_lef_m7.py``): no M7
+shape of the top's LEF may overlap a stripe, and the lane's LEF has no M7
+shape at all.
 
 Power and IR drop
 -----------------

@@ -77,6 +77,7 @@ ECO_VIEW_INPUTS = $(ECO_DIR)/final.odb $(ECO_DIR)/6_final.spef $(ECO_INPUTS) flo
 eco-abstract: eco
 	@$(STAGE) eco_abstract_lef $(ECO_DIR)/$(LEVEL).lef "$(ECO_VIEW_INPUTS)" "$(KIT_SETTINGS) lef" \
 	  $(ECO_ENV) VIEW_STAGE=6_final VIEW_KIND=lef $(OPENROAD) flow/abstract.tcl
+	@$(call LEF_M7_CHECK,$(ECO_DIR)/$(LEVEL).lef)
 	@for corner in SS TT FF; do \
 	  $(STAGE) eco_abstract_$$corner $(ECO_DIR)/$(LEVEL)_$$corner.lib "$(ECO_VIEW_INPUTS) $(SDC_FILE)" \
 	    "$(KIT_SETTINGS) lib $$corner" \

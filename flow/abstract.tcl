@@ -15,10 +15,75 @@ proc read_level_views {corners} {
 }
 
 # LEF
+# Each layer is written as one obstruction over all its shapes, but M7,
+# which must keep the tile network's reserved stripes free: there the
+# abstract carries the level's own shapes as they are, and the routing
+# blockages over the stripes are removed first, in this session only.
 if {$::env(VIEW_KIND) eq "lef"} {
   read_level_views {}
   read_db $out/$database.odb
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  set block [ord::get_db_block]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $out/$level.bloated.lef
+  write_abstract_lef $out/$level.exact.lef
+
+  # M7 OF THE EXACT ABSTRACT
+  set exact {}
+  set file [open $out/$level.exact.lef]
+  set section ""
+  set layer ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      continue
+    } elseif {[regexp {^\s*END\M} $line]} {
+      set section ""
+      set layer ""
+    } elseif {$section eq "obs" && $layer eq "M7"} {
+      lappend exact $line
+    }
+  }
+  close $file
+
+  # SPLICE
+  set file [open $out/$level.bloated.lef]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set spliced {}
+  set section ""
+  set layer ""
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$section eq "obs" && $layer eq "M7"} {
+        lappend spliced $line {*}$exact
+        set replaced 1
+        continue
+      }
+    } elseif {[regexp {^\s*END\M} $line]} {
+      set section ""
+      set layer ""
+    }
+    if {$section eq "obs" && $layer eq "M7"} {
+      continue
+    }
+    lappend spliced $line
+  }
+  if {!$replaced && [llength $exact] > 0} {
+    error "the exact abstract has M7 shapes and the bloated one none"
+  }
+  set file [open $out/$level.lef w]
+  puts $file [join $spliced "\n"]
+  close $file
+  file delete $out/$level.bloated.lef $out/$level.exact.lef
   exit
 }
 
