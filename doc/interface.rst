@@ -14,13 +14,19 @@ Clocks and resets
 ========== ======== =========================================================
 Port       Dir      Description
 ========== ======== =========================================================
-core_clk   in       Core clock, 850 MHz (1.176 ns). Every port but ``fab_*``
-                    is sampled and driven on its rising edge.
-fab_clk    in       Fabric clock, 700 MHz (1.428 ns), asynchronous to
+core_clk   in       Core clock, rated 850 MHz (1.176 ns). Every port but
+                    ``fab_*`` is sampled and driven on its rising edge.
+fab_clk    in       Fabric clock, rated 700 MHz (1.428 ns), asynchronous to
                     ``core_clk``. Drives only the ``fab_*`` ports.
 core_rst_n in       Core reset, active low, asserted asynchronously.
 fab_rst_n  in       Fabric reset, active low, asserted asynchronously.
 ========== ======== =========================================================
+
+Each clock can run at any frequency from half its rated frequency up to
+the rated one. Either clock may stop while both resets are released and
+the engine is idle, that is, while every accepted update, fence and access
+has completed, every egress beat and fabric response has been taken, and
+no input valid is high.
 
 In scan shift mode (``scan_en`` and ``test_mode`` high) both clocks run at
 100 MHz and the reset synchronizers are bypassed.
@@ -50,6 +56,7 @@ Bits        Field
 =========== ============================================================
 7:0         Register address
 8           1 for a write, 0 for a read
+15:9        Ignored
 31:16       Tag, returned in the reply
 63:32       Write data
 =========== ============================================================
@@ -201,7 +208,8 @@ Updates
 ~~~~~~~
 
 Each update of an accepted beat that belongs to the engine gets the next
-12-bit sequence number, in slot order, and is applied as
+12-bit sequence number, in slot order, starting from 0 after a core reset.
+It is applied as
 
 - ``OP`` 0: IEEE binary32 addition, rounded to nearest even. A subnormal
   input is taken as a zero of its sign. A result whose exact magnitude is
@@ -234,11 +242,13 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet is a fence. It is accepted like any beat, and
-``ing_ready`` then stays low until its reply has been sent. The register is
-read or written only once every earlier update has been applied and every
-changed ID of those updates has been sent on egress, and the reply follows
-on egress, after all those IDs. A change of ``OP`` or ``VERTEX_BASE`` therefore applies
-exactly to the updates after the packet.
+``ing_ready`` then stays low until its reply has been sent. It is still low
+at the edge at which egress takes the reply, and rises no earlier than the
+next cycle. The register is read or written only once every earlier update
+has been applied and every changed ID of those updates has been sent on
+egress, and the reply follows on egress, after all those IDs. A change of
+``OP`` or ``VERTEX_BASE`` therefore applies exactly to the updates after
+the packet.
 
 The fence does not wait for fabric accesses, but while it waits the engine
 issues no new fabric access to the lanes, so an access can be delayed by a
@@ -255,22 +265,28 @@ is atomic in every lane and falls between two updates of each of its
 vertices, in an order that is free: a drain returns, for each vertex, the
 value after some prefix of that vertex's updates that is at least every
 update applied before the access was accepted and at most every update
-accepted before its response was sent. An update after a load to the same
-vertex applies to the loaded value or to a value before it. Two accesses
-take effect in the order in which they were accepted.
+accepted before its response is first presented (the first cycle of
+``fab_rsp_valid``). An update after a load to the same vertex applies to
+the loaded value or to a value before it. Two accesses take effect in the
+order in which they were accepted.
 
 Flow control and throughput
 ---------------------------
 
 ``ing_ready`` can be low in any cycle. It is low while
 
-- a fence is waiting or its reply has not been sent,
-- a lane cannot take the beat's updates for it,
-- the sequence window is full: counted from the first number of the oldest
-  64-number block that still holds a number not retired, the next number
-  would lie 4,024 or more ahead. One slow update therefore holds ingress
-  once about 4,000 later numbers have been given out.
-- the reset status or the initialisation holds the port.
+- a fence waits or its reply has not been sent,
+- the reset status or the initialisation holds the port,
+- the input buffer is full.
+
+The input buffer holds three beats. Its head beat waits while a lane cannot
+take the beat's updates or while the sequence window is full, and its
+updates are numbered as it leaves. Every number given out lies at most
+4,030 past the first number of the oldest 64-number block that still holds
+a number not retired. With up to 12 updates waiting unnumbered in the
+buffer, an update is accepted only while the number it will get lies at
+most 4,042 past that first number. One slow update thus holds ingress once
+about 4,000 later numbers have been given out.
 
 With every beat carrying one update for each lane, no line of a lane
 repeated within eight beats, and ``egr_ready`` held high, the engine accepts
@@ -296,16 +312,19 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through synchronizers
-of their own domain. Each must be held low for at least 4 periods of
-``fab_clk`` (5.71 ns) with both clocks running, alone or together.
+of their own domain. Each must be held low for at least four periods of
+the slower clock (5.71 ns at the rated frequencies) with both clocks
+running, alone or together.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 - ``ing_ready`` and ``egr_valid`` fall with ``core_rst_n`` without a clock
   edge.
-- Every update, fence, changed ID and retire event in the core domain is
-  lost. Registers return to their reset values.
+- Each vertex keeps the result of some prefix of its updates, and the
+  later ones are lost. Fences, retire events and changed IDs in the core
+  domain are lost as well, and the changed ID of an applied update may
+  never be sent. Registers return to their reset values.
 - The fabric port closes at the fourth ``fab_clk`` edge after
   ``core_rst_n`` falls. An access or a response can still be transferred at
   the first three edges. Accesses already accepted and not answered are dropped and get no
@@ -314,9 +333,8 @@ Core reset alone
 - After release the engine writes every owner tag invalid (128 cycles).
   ``ing_ready`` can then rise, at most 140 ``core_clk`` cycles after
   ``core_rst_n`` rises.
-- The fabric port reopens at most 8 ``fab_clk`` cycles after the core side
-  is ready.
-- Vertex values are kept.
+- The fabric port stays closed until ``ing_ready`` rises, and opens at
+  most 8 ``fab_clk`` cycles after it.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -326,8 +344,8 @@ Fabric reset alone
 - Accesses already accepted and not answered are completed or dropped in
   the lanes, and give no response. The port stays closed until every access
   taken by the core side has finished and its response has been discarded.
-  It then reopens at most 8 ``fab_clk`` cycles after ``fab_rst_n`` rises or
-  after the core side finishes, whichever is later.
+  It then reopens at most 10 ``fab_clk`` cycles after ``fab_rst_n`` rises
+  and at most 8 after the core side finishes, whichever is later.
 - The core domain goes on: ingress, updates, fences and egress are not
   disturbed. ``fab_rst_n`` reaches the core domain only through a
   synchronizer.
@@ -335,12 +353,15 @@ Fabric reset alone
 Both resets
 ~~~~~~~~~~~
 
-The outcome is that of the core reset. The ports open as above once both are
-released.
+The outcome is that of the core reset. ``ing_ready`` follows the core
+reset alone, as above. The fabric port opens once both resets are released
+and ``ing_ready`` has risen, at most 8 ``fab_clk`` cycles after
+``ing_ready`` rises and at most 10 after ``fab_rst_n`` rises, whichever is
+later.
 
 In every case no port accepts a transfer while the logic behind it is in
 reset, and an access presented in the first cycle after a port opens is
-taken.
+taken. A load dropped by a reset may have written any of its four vertices.
 
 Lane partition ports
 --------------------
@@ -376,7 +397,7 @@ chg_valid           out   Changed vertex
 chg_index[11:0]     out   Its local index
 chg_credit          in    One pulse for each entry freed in the top's
                           eight-entry buffer for this lane
-cfg_op[1:0]         in    Operation, static while updates are in flight
+cfg_op[1:0]         in    Operation, as in ``OP``
 sts_stale           out   Pulse for each update that enters the queue
 sts_idle            out   No update or access in the lane, and its
                           changed-ID buffer empty
@@ -389,3 +410,17 @@ scan_out[7:0]       out   Chain outputs
 
 Access responses leave a lane in the order of its accesses. Retire events
 leave one per cycle at most, in any order of sequence numbers.
+
+The top sends an update only with an update credit and an access only with
+an access credit, and the lane sends a changed ID only with a changed-ID
+credit. The top changes ``cfg_op`` only while no update lies between its
+``upd_valid`` and its retire event. It never reuses an ``upd_seq`` value
+before the earlier update with that value has retired.
+
+After reset the top holds eight update credits and four access credits for
+each lane, and the lane holds eight changed-ID credits. The lane's
+``core_rst_n`` is synchronous and must be low for at least five
+``core_clk`` cycles. The top's synchronizer holds it low for longer.
+``sts_ready`` is driven high at the 130th ``core_clk`` edge that finds
+``core_rst_n`` high, so it is first sampled high at the 131st. The lane
+must not be sent an update or access before ``sts_ready`` is high.
