@@ -78,21 +78,20 @@ Shift        100 MHz   tester clock on both pins    as above
 The two functional clocks are asynchronous, and each crossing between them
 is synchronized inside the block. The chip times no path between them.
 The block's clock insertion delay at its port registers is part of its
-Liberty model.
+Liberty model. The frequencies above are the rated ones. The range over
+which each clock may run, and when it may stop, are given in *Interface of
+Luffa-GUE*, "Clocks and resets".
 
 Resets
 ------
 
 ``core_rst_n`` and ``fab_rst_n`` are active low. They may be asserted at
 any time without a clock and released in any relation to the clocks, since
-each is released through a synchronizer in its domain. Each must be held
-low for at least four ``fab_clk`` periods with both clocks running, alone or
-together (*Interface of Luffa-GUE*, "Resets").
-
-After a core reset, ``ing_ready`` rises at most 140 ``core_clk`` cycles
-after ``core_rst_n`` rises, and the fabric port opens at most 8 ``fab_clk``
-cycles after that. After a fabric reset alone, the core side keeps running.
-The chip should wait for the ready outputs rather than count cycles.
+each is released through a synchronizer in its domain. The minimum reset
+length, and the time each port takes to open after a release, are given in
+*Interface of Luffa-GUE*, "Resets". After a fabric reset alone the core
+side keeps running. The chip should wait for the ready outputs rather than
+count cycles.
 
 Software rules
 --------------

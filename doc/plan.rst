@@ -204,19 +204,26 @@ Ingress and numbering
 
 A beat enters a two-entry input buffer at the west edge of the band. With
 two entries ``ing_ready`` comes from a flip-flop and a beat can still be
-taken in every cycle. The head beat is decoded and registered before it
-issues. An update belongs to the engine when its vertex bits 31:12 equal
-``VERTEX_BASE``. Those get the next sequence numbers in slot order, up to
-four per beat. Others are dropped, counted, and take no number, because a
+taken in every cycle. The head beat is decoded into a register, from which
+it issues, so three beats can wait in all, and ``ing_ready`` falls only
+once both entries behind the decoded beat are full. An update belongs to
+the engine when its vertex bits 31:12 equal ``VERTEX_BASE``. Those get the
+next sequence numbers in slot order, up to four per beat, as the beat
+issues. Others are dropped, counted, and take no number, because a
 numbered update must retire.
 
 The sequence window is 4,096 numbers. Ingress must never let the numbers
 handed out since the start of the retire bitmap's head word reach 4,032.
 The newest number then stays at least one 64-bit word short of the head
 word, and a word's flags are cleared well before a retire of its next pass
-can reach it. The window check is registered, and a beat can add four
-numbers in each of the two cycles that it covers, so the limit in the RTL
-is 4,023 and the window closes 8 numbers early.
+can reach it. The window check is registered, so the count that it compares
+misses the numbers of the beat issued in the cycle before and of the beat
+now issuing, up to four each. The RTL lets a beat issue while that count is
+at most 4,023. At most 4,031 numbers are then handed out, and the newest
+lies at most 4,030 past the first number of the head word, which never lies
+beyond the oldest word that still holds a number not retired. The bound at
+the port, which adds the beats that wait unnumbered, is given in
+*Interface of Luffa-GUE*, "Flow control and throughput".
 
 Hash, crossbar and skid buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,11 +409,12 @@ the kit's LVT asynchronous flip-flop and kept out of scan.
 After a core reset each lane writes all 128 tag rows invalid, then raises
 ``sts_ready``. Vertex values are kept.
 
-The minimum reset length is four ``fab_clk`` periods (5.71 ns), with both
-clocks running. It covers one period for the asynchronous assertion to meet
-an edge, two edges through the other domain's synchronizer, and one edge
-for the FIFO pointer clear. In ``core_clk`` periods it is 4.9, more than the
-three edges that the core side needs.
+The minimum reset length is four periods of the slower clock (5.71 ns at
+the rated frequencies), with both clocks running. It covers one period for
+the asynchronous assertion to meet an edge, two edges through the other
+domain's synchronizer, and one edge for the FIFO pointer clear. It is at
+least four periods of either clock, more than the three edges that the core
+side needs.
 
 ``ing_ready`` rises about 134 cycles after ``core_rst_n`` rises (estimate,
 against the specification's 140). That is two edges of the release
