@@ -26,6 +26,7 @@ set tolerance(m7_window) 0.04
 
 set passed 0
 set failed 0
+set not_judged 0
 
 proc report {item ok text} {
   global passed failed
@@ -282,10 +283,27 @@ if {$level eq "gue_lane"} {
   lassign $core core_x0 core_y0 core_x1 core_y1
   set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
   set utilization [expr {$area / $core_area}]
-  set ok [expr {abs($utilization - $target(utilization)) <= $tolerance(utilization)}]
-  report utilization $ok [format "%.1f%% of the core (%.0f of %.0f um2), target %.0f%% within %.1f points" \
-    [expr {100 * $utilization}] $area $core_area [expr {100 * $target(utilization)}] \
-    [expr {100 * $tolerance(utilization)}]]
+
+  # The target is the starting utilization. On a routed database the
+  # repairs have resized the netlist's cells, so the figure is shown but
+  # judged only on the placed database.
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    incr not_judged
+    puts [format "NOT JUDGED utilization: %.1f%% of the core (%.0f of %.0f um2) on a routed database, whose cells the repairs have resized; the starting utilization is judged on the placed database" \
+      [expr {100 * $utilization}] $area $core_area]
+  } else {
+    set ok [expr {abs($utilization - $target(utilization)) <= $tolerance(utilization)}]
+    report utilization $ok [format "%.1f%% of the core (%.0f of %.0f um2), target %.0f%% within %.1f points" \
+      [expr {100 * $utilization}] $area $core_area [expr {100 * $target(utilization)}] \
+      [expr {100 * $tolerance(utilization)}]]
+  }
 
   # The outline is fixed in the settings, and the database must hold it.
   set aspect [expr {$die_width / $die_height}]
@@ -770,5 +788,5 @@ if {[llength [lsearch -all $misses "*not stitched"]] == $target(chains)} {
 }
 
 # RESULT
-puts "check_targets: $passed passed, $failed failed"
+puts "check_targets: $passed passed, $failed failed[expr {$not_judged ? ", $not_judged not judged" : ""}]"
 exit [expr {$failed > 0}]
