@@ -62,7 +62,7 @@ macro is an estimate in that sense.
 | Static IR drop (0.9% lane, 2.1% top) | lane 0.799% VDD, 0.719% VSS; top 1.34%, 1.69% | lane 0.799%, 0.719%; top 1.35%, 1.70% |
 | Power (TT, bench activity) | lane 36.1 mW; top 184.5 mW | lane 36.2 mW; top 185.0 mW |
 | Lane outline 115.29 x 77.22 um | 8,902.7 um2 | unchanged |
-| SLVT at most 35% of cells | 0.0% at both levels | 0.0% |
+| SLVT at most 35% of cells | 0.0% at both levels | not measured |
 | No banned cell after the update | | 0 at both levels |
 | Outlines, pins and macros unchanged by the ECO | | pass at both levels |
 | DRC and LVS | pass at both levels | pass at both levels |
@@ -90,15 +90,32 @@ Closed, in both states (clean-signoff-5):
   skew, slew, capacitance and fanout, DRC, LVS, IR drop, power,
   equivalence, gate-level simulation, mutants, crossings, and, after the
   update, the frozen outline, pins and macros.
-- Own checks: flat timing, scan shift through every chain, the four-state
-  reset run, check-targets, the Vt mix, the banned-cell count and the
-  macro placement check, each seen to fail on a bad input (`make
-  own-check-faults`).
+- Own checks in the frozen state: flat timing, scan shift through every
+  chain, the four-state reset run, check-targets and the Vt mix. After the
+  update: flat timing, the banned-cell count and the macro placement
+  check. clean-signoff-5 ran scan shift, the four-state run, check-targets
+  and the Vt mix on the frozen netlists and databases only.
+- `make own-check-faults` saw four checks fail on their bad inputs: the
+  chain trace of check-targets, the banned-cell count, the scan_out gate
+  trace and the macro placement check.
 - The kit update as a script (`eco/kit_update.py`, run-time copies under
   build/kit_eco), and the views of both levels in both states
   (build/LEVEL/views and build/LEVEL_eco/views).
 
-Open: nothing in signoff/pending. What closed the misses of release 1.0:
+Open: nothing in signoff/pending, but two faults of release 1.1 outside
+the sign-off command:
+
+- Release 1.1's top LEF, frozen and ECO'd, shows M7 obstructed from the
+  first strap to the last, over the tile network's reserved stripes. The
+  flow writes it with the block's own M7 shapes and the stripes free since
+  d545833, and every LEF written is checked for it
+  (`scripts/check_lef_m7.py`), but no `make signoff` at that commit has
+  finished yet.
+- The own checks listed above as frozen only, and the bad inputs of the
+  other checks, run in `make signoff` and `make own-check-faults` since
+  d545833; their figures are not in yet.
+
+What closed the misses of release 1.0:
 
 - The routed clock step (`flow/routed_clock.tcl` and
   `flow/clock_leaves.tcl`) splits each clock leaf with a register clock
