@@ -15,13 +15,14 @@ proc read_level_views {corners} {
 }
 
 # LEF
-# Each layer is written as one obstruction over all its shapes, but M7,
-# which must keep the tile network's reserved stripes free: there the
-# abstract carries the level's own shapes as they are, and the routing
-# blockages over the stripes are removed first, in this session only.
+# Each layer is written as one obstruction over the outline of all shapes,
+# but M7, which must keep the tile network's reserved stripes free: there
+# the abstract carries the level's own shapes as they are, written after
+# the routing blockages over the stripes are removed, in this session only.
 if {$::env(VIEW_KIND) eq "lef"} {
   read_level_views {}
   read_db $out/$database.odb
+  write_abstract_lef -bloat_occupied_layers $out/$level.bloated.lef
   set block [ord::get_db_block]
   set m7 [[[ord::get_db] getTech] findLayer M7]
   foreach obstruction [$block getObstructions] {
@@ -29,7 +30,6 @@ if {$::env(VIEW_KIND) eq "lef"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef -bloat_occupied_layers $out/$level.bloated.lef
   write_abstract_lef $out/$level.exact.lef
 
   # M7 OF THE EXACT ABSTRACT
