@@ -111,15 +111,16 @@ the sign-off command:
   every LEF written is checked for it (`scripts/check_lef_m7.py`). On the
   rebuilt frozen top of clean-signoff-6 the old script's LEF fails the
   check (one obstruction over all 63 stripes) and the new one passes (717
-  M7 obstructions, none over a stripe); the ECO'd top's LEF was not yet
-  written when that record was made.
+  M7 obstructions, none over a stripe), and the same holds for the ECO'd
+  top (722).
 - The own checks listed above as frozen only, and the bad inputs of the
   other checks, run in `make signoff` and `make own-check-faults` since
   d545833. clean-signoff-6 (runs/clean-signoff-6.rst) ran the lane's ECO'd
   checks (check-targets, Vt mix 0.0% SLVT, scan shift: all pass) and saw
-  each new lane bad input fail its check; its sign-off phase, with the
-  top's ECO'd checks, had not run when it was recorded, so no `make
-  signoff` with these changes has finished.
+  each new lane bad input fail its check. Its lane runs gave SIGNOFF PASS
+  in both states with release 1.1's figures, but its top runs and own
+  checks had not ended when it was recorded, so no `make signoff` with
+  these changes has finished.
 
 What closed the misses of release 1.0:
 
