@@ -292,70 +292,19 @@ ir-sources:
 # FULL SIGN-OFF
 # Both levels in both states, frozen and after the kit update, from a clean
 # checkout to GDS and their hand-off views, then the sign-off command on all
-# four and the project's own checks. It takes hours. The sign-off runs go in
-# the background, each with its own folder and log: the lane's two states
-# first, since a top's run judges the lane's GDS only once the lane's own
-# run has (its levels check, and the lanes' power with it), then the top's
-# two side by side with the own checks, which run one after another.
-OWN_CHECKS = \
-  "$(MAKE) --no-print-directory check-targets LEVEL=gue_lane" \
-  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory vt-mix LEVEL=gue_lane" \
-  "$(MAKE) --no-print-directory vt-mix LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory fourstate TOP_NETLIST=$(BUILD_DIR)/gue_top/6_final.v LANE_NETLIST=$(BUILD_DIR)/gue_lane/6_final.v" \
-  "$(MAKE) --no-print-directory scan-shift LEVEL=gue_lane" \
-  "$(MAKE) --no-print-directory scan-shift LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory check-targets LEVEL=gue_top CHECK_STAGE=final" \
-  "$(MAKE) --no-print-directory flat-timing-eco" \
-  "$(MAKE) --no-print-directory check-targets-eco LEVEL=gue_lane" \
-  "$(MAKE) --no-print-directory check-targets-eco LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory vt-mix-eco LEVEL=gue_lane" \
-  "$(MAKE) --no-print-directory vt-mix-eco LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory fourstate-eco" \
-  "$(MAKE) --no-print-directory scan-shift-eco LEVEL=gue_lane" \
-  "$(MAKE) --no-print-directory scan-shift-eco LEVEL=gue_top" \
-  "$(MAKE) --no-print-directory banned-cells" \
-  "$(MAKE) --no-print-directory macro-placement" \
-  "$(MAKE) --no-print-directory own-check-faults"
-SIGNOFF_LANE_RUNS = \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_lane.toml --out $(SIGNOFF_OUT)/gue_lane" \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_lane_eco.toml --out $(SIGNOFF_OUT)/gue_lane_eco"
-SIGNOFF_TOP_RUNS = \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_top.toml --out $(SIGNOFF_OUT)/gue_top" \
-  "env -u GUE_TEST_PINS signoff run signoff/gue_top_eco.toml --out $(SIGNOFF_OUT)/gue_top_eco"
+# four and the project's own checks. It takes hours. The lane's frozen views
+# come first, since the top is built on them; scripts/signoff.sh then runs
+# the rest in branches, each starting as soon as what it reads is built:
+# the lane's ECO, sign-off runs and own checks while the top routes, the
+# top's frozen views, sign-off run and own checks while its ECO runs, and
+# the ECO'd top's last. Each sign-off run uses SIGNOFF_CORES cores, beside
+# the stage of THREADS that builds.
+SIGNOFF_CORES ?= 4
 
 signoff:
 	@$(MAKE) --no-print-directory views LEVEL=gue_lane
-	@$(MAKE) --no-print-directory views LEVEL=gue_top
-	@$(MAKE) --no-print-directory eco-views LEVEL=gue_lane
-	@$(MAKE) --no-print-directory eco-views LEVEL=gue_top
-	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
-	start_runs() { \
-	  pids=""; \
-	  for step in "$$@"; do \
-	    run=$$((run + 1)); \
-	    echo "signoff: $$step, in the background, log in $(SIGNOFF_OUT)/run_$$run.log"; \
-	    sh -c "$$step" > $(SIGNOFF_OUT)/run_$$run.log 2>&1 & pids="$$pids $$run:$$!"; \
-	  done; \
-	}; \
-	wait_runs() { \
-	  for entry in $$pids; do \
-	    if wait $${entry#*:}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED run $${entry%%:*}"; fi; \
-	    echo "signoff: run $${entry%%:*}: $$(tail -n 1 $(SIGNOFF_OUT)/run_$${entry%%:*}.log)"; \
-	  done; \
-	}; \
-	run=0; \
-	start_runs $(SIGNOFF_LANE_RUNS); \
-	wait_runs; \
-	start_runs $(SIGNOFF_TOP_RUNS); \
-	for step in $(OWN_CHECKS); do \
-	  echo "signoff: $$step"; \
-	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED $$step"; fi; \
-	done; \
-	wait_runs; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@env MAKE="$(MAKE) --no-print-directory" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  BUILD_DIR=$(BUILD_DIR) scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, so one run shows every miss.
