@@ -303,7 +303,7 @@ SIGNOFF_CORES ?= 4
 
 signoff:
 	@$(MAKE) --no-print-directory views LEVEL=gue_lane
-	@env MAKE="$(MAKE) --no-print-directory" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	@env SIGNOFF_MAKE="$(MAKE) --no-print-directory" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_CORES=$(SIGNOFF_CORES) \
 	  BUILD_DIR=$(BUILD_DIR) scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION

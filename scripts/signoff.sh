@@ -1,6 +1,7 @@
 #!/bin/bash
-# Usage: scripts/signoff.sh, from make signoff, with MAKE, SIGNOFF_OUT and
-# SIGNOFF_CORES in the environment.
+# Usage: scripts/signoff.sh, from make signoff, with SIGNOFF_MAKE, SIGNOFF_OUT and
+# SIGNOFF_CORES in the environment (not MAKE, which Verilator reads as one
+# command name).
 #
 # The sign-off phase of make signoff. Each branch starts as soon as what it
 # reads is built, so that the sign-off runs and own checks of one level or
@@ -23,7 +24,7 @@
 # Each step's log is SIGNOFF_OUT/BRANCH.N.log, and its verdict a line of
 # SIGNOFF_OUT/results; the phase fails when any step fails or writes none.
 set -u
-: "${MAKE:?MAKE is not set}" "${SIGNOFF_OUT:?SIGNOFF_OUT is not set}"
+: "${SIGNOFF_MAKE:?SIGNOFF_MAKE is not set}" "${SIGNOFF_OUT:?SIGNOFF_OUT is not set}"
 cores=${SIGNOFF_CORES:-4}
 build_dir=${BUILD_DIR:-build}
 out=$SIGNOFF_OUT
@@ -65,7 +66,7 @@ build() {
 
 lane_branch() {
   count=0
-  step lane "$MAKE eco-views LEVEL=gue_lane"
+  step lane "$SIGNOFF_MAKE eco-views LEVEL=gue_lane"
   step lane "$signoff_run signoff/gue_lane.toml --out $out/gue_lane" &
   local frozen_run=$!
   count=$((count + 1))
@@ -73,24 +74,24 @@ lane_branch() {
   local eco_run=$!
   count=$((count + 1))
   for check in check-targets vt-mix scan-shift check-targets-eco vt-mix-eco scan-shift-eco; do
-    step lane "$MAKE $check LEVEL=gue_lane"
+    step lane "$SIGNOFF_MAKE $check LEVEL=gue_lane"
   done
   wait $frozen_run $eco_run
 }
 
 frozen_branch() {
   count=0
-  step frozen "$MAKE views LEVEL=gue_top"
+  step frozen "$SIGNOFF_MAKE views LEVEL=gue_top"
   step frozen "$signoff_run signoff/gue_top.toml --out $out/gue_top" &
   local run=$!
   count=$((count + 1))
   for command in \
-      "$MAKE check-targets LEVEL=gue_top" \
-      "$MAKE check-targets LEVEL=gue_top CHECK_STAGE=final" \
-      "$MAKE vt-mix LEVEL=gue_top" \
-      "$MAKE scan-shift LEVEL=gue_top" \
-      "$MAKE fourstate TOP_NETLIST=$build_dir/gue_top/6_final.v LANE_NETLIST=$build_dir/gue_lane/6_final.v" \
-      "$MAKE flat-timing"; do
+      "$SIGNOFF_MAKE check-targets LEVEL=gue_top" \
+      "$SIGNOFF_MAKE check-targets LEVEL=gue_top CHECK_STAGE=final" \
+      "$SIGNOFF_MAKE vt-mix LEVEL=gue_top" \
+      "$SIGNOFF_MAKE scan-shift LEVEL=gue_top" \
+      "$SIGNOFF_MAKE fourstate TOP_NETLIST=$build_dir/gue_top/6_final.v LANE_NETLIST=$build_dir/gue_lane/6_final.v" \
+      "$SIGNOFF_MAKE flat-timing"; do
     step frozen "$command"
   done
   # The bad inputs include a macro moved in the ECO'd top's DEF.
@@ -98,7 +99,7 @@ frozen_branch() {
     sleep 30
   done
   if [ -f "$out/eco_top.built" ]; then
-    step frozen "$MAKE own-check-faults"
+    step frozen "$SIGNOFF_MAKE own-check-faults"
   else
     echo "FAIL frozen own-check-faults: the ECO'd top was not built" >> "$results"
   fi
@@ -111,11 +112,11 @@ eco_branch() {
   local run=$!
   count=$((count + 1))
   for command in \
-      "$MAKE check-targets-eco LEVEL=gue_top" \
-      "$MAKE vt-mix-eco LEVEL=gue_top" \
-      "$MAKE scan-shift-eco LEVEL=gue_top" \
-      "$MAKE fourstate-eco" \
-      "$MAKE flat-timing-eco"; do
+      "$SIGNOFF_MAKE check-targets-eco LEVEL=gue_top" \
+      "$SIGNOFF_MAKE vt-mix-eco LEVEL=gue_top" \
+      "$SIGNOFF_MAKE scan-shift-eco LEVEL=gue_top" \
+      "$SIGNOFF_MAKE fourstate-eco" \
+      "$SIGNOFF_MAKE flat-timing-eco"; do
     step eco "$command"
   done
   wait $run
@@ -124,13 +125,13 @@ eco_branch() {
 # THE LANE, WHILE THE TOP ROUTES
 lane_branch &
 lane_pid=$!
-build "$MAKE repair LEVEL=gue_top" || { wait $lane_pid; exit 1; }
+build "$SIGNOFF_MAKE repair LEVEL=gue_top" || { wait $lane_pid; exit 1; }
 wait $lane_pid
 
 # THE TOP'S FROZEN VIEWS AND CHECKS, WHILE ITS ECO RUNS
 frozen_branch &
 frozen_pid=$!
-if build "$MAKE eco-views LEVEL=gue_top"; then
+if build "$SIGNOFF_MAKE eco-views LEVEL=gue_top"; then
   touch "$out/eco_top.built"
   eco_branch
 else
@@ -140,8 +141,8 @@ wait $frozen_pid
 
 # BOTH STATES
 count=0
-step last "$MAKE banned-cells"
-step last "$MAKE macro-placement"
+step last "$SIGNOFF_MAKE banned-cells"
+step last "$SIGNOFF_MAKE macro-placement"
 
 passed=$(grep -c "^PASS " "$results")
 failed=$(grep -c "^FAIL " "$results")

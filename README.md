@@ -174,7 +174,7 @@ copied into the repository.
 | `make ci` | Bench, mutants and coverage through `signoff`, lane flow to placement, target check, early sign-off of both levels, four-state reset check |
 | `make gds LEVEL=gue_lane` or `LEVEL=gue_top` | Synthesis, floorplan, power grid, placement, clock tree, routing, routed repair, netlist, parasitics and GDS, one database a stage under build/ |
 | `make views LEVEL=...` | Hand-off views in build/LEVEL/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
-| `make signoff` | Both levels in both states from scratch to their views, `signoff run` on the four configurations, and the project's own checks (hours) |
+| `make signoff` | Both levels in both states from scratch to their views, `signoff run` on the four configurations, and the project's own checks (hours); each level's runs and checks start as soon as it is built, while the next builds (scripts/signoff.sh), with a log a step in build/signoff |
 | `make eco-views LEVEL=...` | The level after the kit update, with its views in build/LEVEL_eco/views |
 | `make check-targets LEVEL=...` | Floorplan and scan targets on the placed database |
 | `make vt-mix LEVEL=...` | Threshold-voltage mix of the final (or placed) database |
