@@ -115,12 +115,20 @@ the sign-off command:
   top (722).
 - The own checks listed above as frozen only, and the bad inputs of the
   other checks, run in `make signoff` and `make own-check-faults` since
-  d545833. clean-signoff-6 (runs/clean-signoff-6.rst) ran the lane's ECO'd
-  checks (check-targets, Vt mix 0.0% SLVT, scan shift: all pass) and saw
-  each new lane bad input fail its check. Its lane runs gave SIGNOFF PASS
-  in both states with release 1.1's figures, but its top runs and own
-  checks had not ended when it was recorded, so no `make signoff` with
-  these changes has finished.
+  d545833. No `make signoff` with these changes has finished: from an
+  empty build folder the full run takes an estimated nine to ten hours on the 15-core
+  machine used (the top's route alone 7,239 s in clean-signoff-7), and
+  both runs so far were stopped before the top's sign-off runs ended.
+  - clean-signoff-7 (runs/clean-signoff-7.rst, `make signoff` at 69a7121
+    from an empty folder): SIGNOFF PASS for gue_lane and gue_lane_eco
+    with release 1.1's figures, and every own check of the lane passed in
+    both states (check-targets, Vt mix 0.0% SLVT, scan shift). The top's
+    runs and own checks, and own-check-faults, had not run when it was
+    recorded.
+  - clean-signoff-6 (runs/clean-signoff-6.rst) gave the same for the lane
+    and saw each new lane bad input fail its check, by hand; its frozen
+    top own checks that ended (check-targets, Vt mix, four-state, scan
+    shift) passed, but are in its log only.
 
 What closed the misses of release 1.0:
 
