@@ -27,8 +27,8 @@ Stage                  Lane    Top
 ====================== ======= =======
 Synthesis to CTS       335     984
 Route                  5,092   7,239
-Routed repair          135     running
-ECO repair             121     not run
+Routed repair          135     8,128
+ECO repair             121     running
 ====================== ======= =======
 
 The lane
@@ -60,8 +60,7 @@ The top
 -------
 
 The top's route took 7,239 s, against 6,019 s in clean-signoff-6 on the
-same machine kind. Its route stage and the routed repair, as far as
-they had run when this record was written::
+same machine kind, and its routed repair 8,128 s::
 
   route: repair round 1 from setup WNS -192.2 ps, hold WNS -106.0 ps
   route: repair round 2 from setup WNS -165.8 ps, hold WNS -26.9 ps
@@ -72,19 +71,67 @@ they had run when this record was written::
   repair: 57 markers left; the repair is undone there: 32 added buffers removed, 1 resized cells back to their routed master, 61 nets routed again
   size: 134 slew violations within the margin, 87 after sizing 16 drivers up; setup WNS -59.1 ps, hold WNS 12.5 ps on the extraction
   size: sizing changed 51 cells and swapped pins on 26 nets (setup WNS -39.3 ps on the global route), 114 nets routed again
+  clock: 16 leaves with a register clock pin over 55 ps at TT (worst 133.8 ps), hold WNS 12.5 ps on the extracted route
+  clock: hold WNS -39.5 ps, setup WNS 45.2 ps on the split route's extraction
+  clock: hold repair changed 31 cells, 58 nets routed again
 
 The route again differs from clean-signoff-6's (130 violations and a
 setup WNS of -30.9 ps on the extraction there, 43 markers at the undo,
-44 cells sized) and clean-signoff-5's, though the stages before it ran
-with the same scripts and thread count; the same DRT-1231 restart at
-g_skid[0] came back.
+44 cells sized, 38 cells of hold repair) and clean-signoff-5's, though
+the stages before it ran with the same scripts and thread count; the
+same DRT-1231 restart at g_skid[0] came back.
+
+The M7 reservation in the top's LEF
+-----------------------------------
+
+The frozen top's LEF as ``make signoff`` wrote it, checked as it was
+written (paths shortened)::
+
+  lef-m7: PASS, build/gue_top/gue_top.lef: 719 M7 obstructions in 63 of the 63 gaps between stripes, none over the 63 stripes
+
+flow/abstract.tcl as of f922005, run outside the build folder on this
+run's routed frozen top (``final.odb``), and the same check on its LEF::
+
+  lef-m7: obstruction (0.000 0.000) (241.272 235.980) over the stripe at 0.000 to 1.280 um
+  ...
+  lef-m7: FAIL, .../frozen/gue_top.lef: 63 M7 shapes overlap the 63 reserved stripes
+
+With the M7 obstructions left out, the two LEFs are equal line for line
+(5,648 lines each). The ECO'd top's LEF had not been written when this
+record was made; clean-signoff-6's record has both states.
+
+The top's frozen own checks
+---------------------------
+
+The frozen branch started when the routed repair ended, beside the
+top's ECO, and its checks that had ended when this record was written
+all passed::
+
+  signoff: [frozen] 3: check_targets: 5 passed, 0 failed          (4_place.odb)
+  signoff: [frozen] 4: check_targets: 5 passed, 0 failed          (final.odb)
+  signoff: [frozen] 5: vt-mix: PASS, SLVT is 0.0% of cells, limit 35%
+  signoff: [frozen] 6: scan-shift: PASS, gue_top
+  signoff: [frozen] 7: fourstate: PASS                            (RTL and the routed netlists)
+
+check-targets found 8 chains of 860 to 862 flops of the top's own, 692
+ports on their planned edges, and M7 reserved 32% to 35% across the
+outline. Flat timing of the frozen hierarchy passed at both corners in
+both modes (step 8)::
+
+  flat-timing: func SS setup WNS 41.5 ps TNS 0.0 ps, hold WNS 27.5 ps TNS 0.0 ps
+  flat-timing: func FF setup WNS 295.2 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+  flat-timing: shift SS setup WNS 437.3 ps TNS 0.0 ps, hold WNS 33.3 ps TNS 0.0 ps
+  flat-timing: shift FF setup WNS 731.4 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+
+Setup equals release 1.1's (+41.5 ps); hold at FF is 6.1 ps against its
+7.0 ps, as the top's route is not the same.
 
 What was not run
 ----------------
 
-At the time of this record the routed clock step of the top's routed
-repair was running. Not run yet: the top's finish, views and ECO, both
-top sign-off runs, every own check at the top in both states (check-targets,
-Vt mix, scan shift, four-state, flat timing), own-check-faults, the
-banned-cell count and the macro check, and the f922005 LEF script on this
-run's routed top (clean-signoff-6's record has its lines for both states).
+When this record was written, the frozen top's sign-off run and the
+top's ECO repair were running. Not run: the ECO'd top's
+views, both top sign-off runs to their verdict, every own check of the
+ECO'd top (check-targets, Vt mix, scan shift, four-state, flat timing),
+own-check-faults, the banned-cell count and the macro check, and
+f922005's LEF script on the ECO'd top.

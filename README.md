@@ -122,9 +122,13 @@ the sign-off command:
   - clean-signoff-7 (runs/clean-signoff-7.rst, `make signoff` at 69a7121
     from an empty folder): SIGNOFF PASS for gue_lane and gue_lane_eco
     with release 1.1's figures, and every own check of the lane passed in
-    both states (check-targets, Vt mix 0.0% SLVT, scan shift). The top's
-    runs and own checks, and own-check-faults, had not run when it was
-    recorded.
+    both states (check-targets, Vt mix 0.0% SLVT, scan shift). At the
+    frozen top, check-targets, the Vt mix (0.0% SLVT), scan shift and the
+    four-state run passed, flat timing passed (setup +41.5 ps, hold
+    +6.1 ps), and the LEF check passed (719 M7
+    obstructions, none over a stripe) where f922005's script fails on the
+    same database. The top's two sign-off runs, the ECO'd top's own
+    checks and own-check-faults had not ended when it was recorded.
   - clean-signoff-6 (runs/clean-signoff-6.rst) gave the same for the lane
     and saw each new lane bad input fail its check, by hand; its frozen
     top own checks that ended (check-targets, Vt mix, four-state, scan
