@@ -100,6 +100,19 @@ With the M7 obstructions left out, the two LEFs are equal line for line
 (5,648 lines each). The ECO'd top's LEF had not been written when this
 record was made; clean-signoff-6's record has both states.
 
+The frozen top's sign-off run
+-----------------------------
+
+Started with the frozen branch at 04:50, on 4 cores beside the top's
+ECO::
+
+  signoff: [frozen] 2: SIGNOFF PASS gue_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +39.8 ps at SS (release 1.1: +46.4), hold +10.4 ps (+9.9), clock
+slew 47.9 ps (47.8), port register skew 56.6 ps against 58.8 (56.5),
+static IR drop 1.69% at worst (1.69%), power 184.5 mW, DRC clean,
+36,312 placed cells.
+
 The top's frozen own checks
 ---------------------------
 
@@ -129,9 +142,8 @@ Setup equals release 1.1's (+41.5 ps); hold at FF is 6.1 ps against its
 What was not run
 ----------------
 
-When this record was written, the frozen top's sign-off run and the
-top's ECO repair were running. Not run: the ECO'd top's
-views, both top sign-off runs to their verdict, every own check of the
+When this record was written, the top's ECO repair was running. Not
+run: the ECO'd top's views and sign-off run, every own check of the
 ECO'd top (check-targets, Vt mix, scan shift, four-state, flat timing),
 own-check-faults, the banned-cell count and the macro check, and
 f922005's LEF script on the ECO'd top.

@@ -127,8 +127,10 @@ the sign-off command:
     four-state run passed, flat timing passed (setup +41.5 ps, hold
     +6.1 ps), and the LEF check passed (719 M7
     obstructions, none over a stripe) where f922005's script fails on the
-    same database. The top's two sign-off runs, the ECO'd top's own
-    checks and own-check-faults had not ended when it was recorded.
+    same database. `signoff run` gave SIGNOFF PASS for the frozen gue_top
+    (setup +39.8 ps, hold +10.4 ps, port register skew 56.6 ps). The
+    ECO'd top's run and own checks and own-check-faults had not ended
+    when it was recorded.
   - clean-signoff-6 (runs/clean-signoff-6.rst) gave the same for the lane
     and saw each new lane bad input fail its check, by hand; its frozen
     top own checks that ended (check-targets, Vt mix, four-state, scan
