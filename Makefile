@@ -14,7 +14,6 @@ export LANE_DIR := $(abspath $(BUILD_DIR)/gue_lane)
 export KIT_DIR := $(abspath $(BUILD_DIR)/kit)
 
 STAGE := scripts/stage.sh
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # DESIGN
 ifeq ($(LEVEL),gue_lane)
@@ -32,6 +31,8 @@ LEVEL_VIEWS = $(LANE_DIR)/gue_lane.lef $(LANE_DIR)/gue_lane_SS.lib $(LANE_DIR)/g
 else
 $(error LEVEL must be gue_lane or gue_top)
 endif
+export THREADS := $(THREADS_$(LEVEL_SHORT))
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export SCAN_ENABLE_LEAF_LOADS := $(SCAN_ENABLE_LEAF_LOADS_$(LEVEL_SHORT))
 export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION_$(LEVEL_SHORT))
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL_SHORT))
@@ -297,13 +298,15 @@ ir-sources:
 # the rest in branches, each starting as soon as what it reads is built:
 # the lane's ECO, sign-off runs and own checks while the top routes, the
 # top's frozen views, sign-off run and own checks while its ECO runs, and
-# the ECO'd top's last. Each sign-off run uses SIGNOFF_CORES cores, beside
-# the stage of THREADS that builds.
+# the ECO'd top's last. Each sign-off run beside a build stage uses
+# SIGNOFF_CORES cores; the ECO'd top's, which runs when every stage is
+# built, uses SIGNOFF_LAST_CORES.
 SIGNOFF_CORES ?= 4
+SIGNOFF_LAST_CORES ?= 12
 
 signoff:
 	@$(MAKE) --no-print-directory views LEVEL=gue_lane
-	@env SIGNOFF_MAKE="$(MAKE) --no-print-directory" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	@env SIGNOFF_MAKE="$(MAKE) --no-print-directory" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_LAST_CORES=$(SIGNOFF_LAST_CORES) \
 	  BUILD_DIR=$(BUILD_DIR) scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION

@@ -8,7 +8,12 @@ export MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export THREADS = 8
+# Threads of each level's build stages. The lane builds beside the top's
+# synthesis only. From its floorplan on, the top builds alone or beside one
+# branch of make signoff (a sign-off run of SIGNOFF_CORES and single-thread
+# checks), so it takes more of the machine's 15 cores.
+THREADS_lane = 8
+THREADS_top = 12
 
 # Layer RC of the estimates. The top's is fitted to the extraction of its
 # own route (scripts/calibrate_rc.py), where the estimate with the kit's

@@ -1,7 +1,7 @@
 #!/bin/bash
-# Usage: scripts/signoff.sh, from make signoff, with SIGNOFF_MAKE, SIGNOFF_OUT and
-# SIGNOFF_CORES in the environment (not MAKE, which Verilator reads as one
-# command name).
+# Usage: scripts/signoff.sh, from make signoff, with SIGNOFF_MAKE, SIGNOFF_OUT,
+# SIGNOFF_CORES and SIGNOFF_LAST_CORES in the environment (not MAKE, which
+# Verilator reads as one command name).
 #
 # The sign-off phase of make signoff. Each branch starts as soon as what it
 # reads is built, so that the sign-off runs and own checks of one level or
@@ -26,6 +26,7 @@
 set -u
 : "${SIGNOFF_MAKE:?SIGNOFF_MAKE is not set}" "${SIGNOFF_OUT:?SIGNOFF_OUT is not set}"
 cores=${SIGNOFF_CORES:-4}
+last_cores=${SIGNOFF_LAST_CORES:-$cores}
 build_dir=${BUILD_DIR:-build}
 out=$SIGNOFF_OUT
 mkdir -p "$out"
@@ -33,6 +34,8 @@ results=$out/results
 : > "$results"
 rm -f "$out"/*.log "$out"/eco_top.built "$out"/eco_top.failed
 signoff_run="env -u GUE_TEST_PINS signoff run -j $cores"
+# The ECO'd top's run comes after the last build stage.
+last_run="env -u GUE_TEST_PINS signoff run -j $last_cores"
 
 # One step of a branch: its log, its verdict line. The branch's count gives
 # the log's number; a step started in the background takes its number first.
@@ -108,7 +111,7 @@ frozen_branch() {
 
 eco_branch() {
   count=0
-  step eco "$signoff_run signoff/gue_top_eco.toml --out $out/gue_top_eco" &
+  step eco "$last_run signoff/gue_top_eco.toml --out $out/gue_top_eco" &
   local run=$!
   count=$((count + 1))
   for command in \
