@@ -157,8 +157,8 @@ Chain Lane chain       Top chain (with 4 lanes) Output
 ===== ================ ======================== =========
 
 Lengths are in flip-flops, as traced and shifted through by ``make
-scan-shift`` on the routed lane netlist and on the top's netlist after its
-clock tree.
+scan-shift`` and ``make scan-shift-eco`` on the routed netlists of both
+levels, frozen and after the kit update (run clean-signoff-8).
 
 Registers
 ---------
