@@ -17,11 +17,11 @@ update (no SLVT flip-flops, latches or clock gates, no drive-1 SLVT
 buffers or inverters, more wire capacitance) is absorbed by an ECO on the
 routed databases of both levels.
 
-![Routed top, run clean-signoff-5](doc/images/gue_top_routed.png)
+![Routed top, run clean-signoff-8](doc/images/gue_top_routed.png)
 
-*Routed top of release 1.1 (run clean-signoff-5), placement density with
-the metal hidden: the four lanes over the 70 um band, with the retire
-banks and spill RAMs below.*
+*Routed frozen top of run clean-signoff-8, written by `make image-routed
+LEVEL=gue_top`: placement density with the metal hidden, the four lanes
+over the 70 um band, with the retire banks and spill RAMs below.*
 
 ## State of this commit
 
