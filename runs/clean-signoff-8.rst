@@ -241,10 +241,30 @@ Both states at the end::
 The banned-cell count passed for the lane as well. ``make signoff``
 started at 07:52 and ended at 12:15; with the lane's views and the top's
 synthesis before it, the run took 5 h 38 min from the empty folder.
+Steps 1 to 8 of the frozen branch and every step of the other branches
+passed.
+
+make signoff again at afe4109
+-----------------------------
+
+With afe4109 pulled into the same clone, ``make signoff
+SIGNOFF_CORES=6 SIGNOFF_LAST_CORES=8`` (more cores for the sign-off
+runs, since nothing was left to build) started at 12:17 and ended at
+13:16. Every stage's inputs were unchanged (107 stages kept, none run),
+and the sign-off phase ran in full::
+
+  signoff: [frozen] 9: own-check-faults: PASS, the ten checks fail on their bad inputs
+  signoff: [eco] 1: SIGNOFF PASS gue_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  signoff: [frozen] 2: SIGNOFF PASS gue_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: [last] 1: banned-cells: gue_top PASS, no instance of the 49 banned cells among 438978 instances
+  signoff: [last] 2: macro-placement: PASS, 10 macros keep place, orientation and status (build/gue_top_eco/6_final.def)
+  signoff: 26 passed, 0 failed
+
+Every other step passed with the same lines as in the first run, and
+every figure of the four sign-off reports (report.json) equals the
+first run's.
 
 What was not run
 ----------------
 
-``make own-check-faults`` as a whole with afe4109's script: its last
-three bad inputs were run by hand, as above. ``signoff run --release``
-was not run on this build.
+``signoff run --release`` was not run on this build.

@@ -144,7 +144,7 @@ also covers top-place-2) *bench-1*, *mutants-1*, *mutants-2*,
 *top-signoff-3*, *top-signoff-4*, *lane-signoff-3*, *lane-eco-1*, *top-route-4*,
 *top-route-5* (which also covers lane-signoff-4 and lane-eco-2), *top-route-6* and *top-route-7*
 (which also covers top-signoff-5), *top-eco-1*, *top-signoff-6*, *top-route-8* and
-*top-eco-2*, *top-signoff-7*, *top-eco-3*, *top-route-9*, *top-route-10*, *top-route-11*, *top-route-12*, *top-route-13*, *top-route-14*, *top-route-15*, *clean-signoff-1*, *top-route-16*, *top-route-17*, *top-route-18*, *top-route-19*, *top-route-20*, *top-route-21*, *clean-signoff-2*, *top-route-22*, *top-route-23*, *top-route-24*, *top-route-25*, *top-route-26*, *top-route-27*, *top-route-28*, *clean-signoff-3*, *top-route-29*, *top-route-30*, *top-eco-4*, *top-eco-5*, *clean-signoff-4*, *top-route-31*, *lane-eco-3*, *top-eco-6*, *clean-signoff-5*, *lane-repeat-1*, *clean-signoff-6*, *clean-signoff-7* and *clean-signoff-8* in this folder. clean-signoff-8 is ``make signoff`` from an empty build folder at f687462, the top's stages on 12 threads; its lane and top sign-off and ECO rows are its sign-off runs, and its top routed-repair row is that repair's first reading of the extracted route, with the router's markers after it (undone there). clean-signoff-7 is ``make signoff`` from an empty build folder at 2b5ecf4 and 69a7121, whose stage inputs equal 7336dbf's; its lane rows and its top sign-off row are its sign-off runs; its top routed-repair row is that repair's first reading of the extracted route, with the router's markers after it (undone there); the ECO'd top had not been judged when it was recorded. clean-signoff-6 is ``make signoff`` from an empty build folder at 0a3a910, with later commits pulled in as its record gives; its row is the lane ECO's reading of its extraction, since its sign-off phase had not run when it was recorded. lane-repeat-1 rebuilt the lane from an empty folder and compared every output with clean-signoff-5's: all equal (its row has no slack of its own). clean-signoff-5 is clean-signoff-4's ``make signoff`` started again at the commits its record gives; its rows are from its last ``make signoff``, at efe6651, which kept every stage and ran the sign-off phase in full (the frozen rows equal the earlier runs by hand on the same databases); the release runs of tag v1.1 judged the same databases. top-eco-4 to top-eco-6, top-route-31 and lane-eco-3 ran by hand on the scripts of the commits given, on clean-signoff-3's make-built databases or on top-route-30's and top-route-31's routes of them, with partial sign-off runs (``--only timing``); lane-eco-3's slack figures are its extraction's, and it was stopped in its incremental route. top-eco-5 ran an earlier form of the last ECO step than the commit that records it (one buffer a clock leaf). clean-signoff-4 is ``make signoff`` from a clean checkout of 1c4b079, stopped in the lane's routed clock step; its row gives the lane's extraction before that step and the router's markers when it was stopped. clean-signoff-3 is ``make signoff`` from one clean checkout of 24e7cb7, every stage of both levels in both states. top-route-29 and top-route-30 ran the routed clock step of bee1cff by hand, on top-route-22's database and on clean-signoff-3's, each with a partial sign-off run. top-route-24 ran the floorplan change that its record gives, which was not committed, and was stopped in detailed routing; top-route-25 ran with one setting changed and was stopped after the clock tree; top-route-26 to top-route-28 are probes by scripts outside the repository; top-route-26 was stopped in detailed routing. clean-signoff-2 started from an empty build folder at cc88544 and was moved to eef827f after the top's route, so it is not one clean-checkout run (see its record). top-route-16 to top-route-23 ran on top-route-13's route, and top-route-23 with the change that its record gives, which was not committed; top-route-20's figures are the undo session's own reading of the extraction; the slack figures of top-route-17 to top-route-19, top-route-21 to top-route-23 are those of ``signoff run --only timing``, a partial run, and their DRC column is the router's. clean-signoff-1 is ``make signoff`` from a clean checkout; its top rows are the unrepaired route (its routed repair failed), its hold passes at both levels (the figure was not read out), and its lane ECO row equals lane-eco-2's. top-route-13's slack figures are the routed repair's reading of the extracted route before it failed; top-route-14 stopped after the clock tree, whose repair figure it gives, and top-route-14 and top-route-15 ran with the changes that their records give, which were not committed. top-route-9 to top-route-12 ran on 7042de1 with the clock tree and routed repair changes that
+*top-eco-2*, *top-signoff-7*, *top-eco-3*, *top-route-9*, *top-route-10*, *top-route-11*, *top-route-12*, *top-route-13*, *top-route-14*, *top-route-15*, *clean-signoff-1*, *top-route-16*, *top-route-17*, *top-route-18*, *top-route-19*, *top-route-20*, *top-route-21*, *clean-signoff-2*, *top-route-22*, *top-route-23*, *top-route-24*, *top-route-25*, *top-route-26*, *top-route-27*, *top-route-28*, *clean-signoff-3*, *top-route-29*, *top-route-30*, *top-eco-4*, *top-eco-5*, *clean-signoff-4*, *top-route-31*, *lane-eco-3*, *top-eco-6*, *clean-signoff-5*, *lane-repeat-1*, *clean-signoff-6*, *clean-signoff-7* and *clean-signoff-8* in this folder. clean-signoff-8 is ``make signoff`` from an empty build folder at f687462, the top's stages on 12 threads, and its sign-off phase run again at afe4109 in the same clone with every stage kept and the same figures; its lane and top sign-off and ECO rows are its sign-off runs, and its top routed-repair row is that repair's first reading of the extracted route, with the router's markers after it (undone there). clean-signoff-7 is ``make signoff`` from an empty build folder at 2b5ecf4 and 69a7121, whose stage inputs equal 7336dbf's; its lane rows and its top sign-off row are its sign-off runs; its top routed-repair row is that repair's first reading of the extracted route, with the router's markers after it (undone there); the ECO'd top had not been judged when it was recorded. clean-signoff-6 is ``make signoff`` from an empty build folder at 0a3a910, with later commits pulled in as its record gives; its row is the lane ECO's reading of its extraction, since its sign-off phase had not run when it was recorded. lane-repeat-1 rebuilt the lane from an empty folder and compared every output with clean-signoff-5's: all equal (its row has no slack of its own). clean-signoff-5 is clean-signoff-4's ``make signoff`` started again at the commits its record gives; its rows are from its last ``make signoff``, at efe6651, which kept every stage and ran the sign-off phase in full (the frozen rows equal the earlier runs by hand on the same databases); the release runs of tag v1.1 judged the same databases. top-eco-4 to top-eco-6, top-route-31 and lane-eco-3 ran by hand on the scripts of the commits given, on clean-signoff-3's make-built databases or on top-route-30's and top-route-31's routes of them, with partial sign-off runs (``--only timing``); lane-eco-3's slack figures are its extraction's, and it was stopped in its incremental route. top-eco-5 ran an earlier form of the last ECO step than the commit that records it (one buffer a clock leaf). clean-signoff-4 is ``make signoff`` from a clean checkout of 1c4b079, stopped in the lane's routed clock step; its row gives the lane's extraction before that step and the router's markers when it was stopped. clean-signoff-3 is ``make signoff`` from one clean checkout of 24e7cb7, every stage of both levels in both states. top-route-29 and top-route-30 ran the routed clock step of bee1cff by hand, on top-route-22's database and on clean-signoff-3's, each with a partial sign-off run. top-route-24 ran the floorplan change that its record gives, which was not committed, and was stopped in detailed routing; top-route-25 ran with one setting changed and was stopped after the clock tree; top-route-26 to top-route-28 are probes by scripts outside the repository; top-route-26 was stopped in detailed routing. clean-signoff-2 started from an empty build folder at cc88544 and was moved to eef827f after the top's route, so it is not one clean-checkout run (see its record). top-route-16 to top-route-23 ran on top-route-13's route, and top-route-23 with the change that its record gives, which was not committed; top-route-20's figures are the undo session's own reading of the extraction; the slack figures of top-route-17 to top-route-19, top-route-21 to top-route-23 are those of ``signoff run --only timing``, a partial run, and their DRC column is the router's. clean-signoff-1 is ``make signoff`` from a clean checkout; its top rows are the unrepaired route (its routed repair failed), its hold passes at both levels (the figure was not read out), and its lane ECO row equals lane-eco-2's. top-route-13's slack figures are the routed repair's reading of the extracted route before it failed; top-route-14 stopped after the clock tree, whose repair figure it gives, and top-route-14 and top-route-15 ran with the changes that their records give, which were not committed. top-route-9 to top-route-12 ran on 7042de1 with the clock tree and routed repair changes that
 their records give, which were not committed; top-route-9 was stopped in detailed routing,
 top-route-10 and top-route-11 failed in global route, top-route-12 in the routed repair's incremental route, and top-route-11's figures are those of its first repair round. top-route-8 ran on d3e133d with one RTL change
 that its record gives and that was not committed; its global route did not

@@ -29,16 +29,18 @@ Figures come from clean-signoff-8 (runs/clean-signoff-8.rst): `make
 signoff` at f687462, in one clone whose build folder started empty. The
 lane's stages and the top's synthesis, whose inputs are the same at
 f687462, were built first into that folder, and every other stage by
-`make signoff`: 5.6 hours from the empty folder on a 15-core machine. The commits after f687462 change
-only a bad-input script of `make own-check-faults` (afe4109), records
-and documents. The run built both levels in both states to GDS and
-views, ran `signoff run` on the four configurations and ran the
-project's own checks on both states. It ended `signoff: 25 passed, 1
-failed`: the failed step was `make own-check-faults`, whose four-state
-bad input could not be written from the routed top netlist. afe4109
-mends that script; on this run's netlists the four-state run, scan
-shift and flat timing then failed on their bad inputs as they must, each
-by hand. `make signoff` has not ended at afe4109.
+`make signoff`: 5.6 hours from the empty folder on a 15-core machine.
+The commits after f687462 change only a bad-input script of `make
+own-check-faults` (afe4109), records and documents. The run built both
+levels in both states to GDS and views, ran `signoff run` on the four
+configurations and ran the project's own checks on both states. It
+ended `signoff: 25 passed, 1 failed`: `make own-check-faults` failed
+because its four-state bad input could not be written from the routed
+top netlist. After afe4109 mended that script, `make signoff` in the same
+clone (with SIGNOFF_CORES=6 and SIGNOFF_LAST_CORES=8) found every
+stage's inputs unchanged, ran the sign-off phase in full in 59 minutes
+and ended `signoff: 26 passed, 0 failed`, with every figure of the four
+sign-off reports equal to the first run's.
 
 The design is signed off in both states: `signoff run` gives SIGNOFF
 PASS for gue_lane, gue_top, gue_lane_eco and gue_top_eco, and every own
@@ -101,13 +103,12 @@ Closed, in both states (clean-signoff-8):
   macro placement check. Every LEF written is checked for the M7
   reservation (`scripts/check_lef_m7.py`): no M7 shape of the top's LEF
   over a stripe, none at all in the lane's.
-- Each of the ten own checks was seen to fail on its bad input in
-  tests/cases, on clean-signoff-8's databases and netlists. `make
-  own-check-faults`, run by `make signoff`, saw seven: the chain trace
-  of check-targets, the banned-cell count, the scan_out gate trace, the
-  macro placement check, the LEF check, check-targets on a damaged lane
-  and the Vt mix. The four-state run, scan shift and flat timing failed
-  on theirs by hand, with afe4109's four-state script.
+- `make own-check-faults`, run by `make signoff` at afe4109 on
+  clean-signoff-8's databases and netlists, saw each of the ten own
+  checks fail on its bad input in tests/cases: the chain trace of
+  check-targets, the banned-cell count, the scan_out gate trace, the
+  macro placement check, the LEF check, check-targets on a damaged lane,
+  the Vt mix, the four-state run, scan shift and flat timing.
 - The kit update as a script (`eco/kit_update.py`, run-time copies under
   build/kit_eco), and the views of both levels in both states
   (build/LEVEL/views and build/LEVEL_eco/views).
@@ -126,16 +127,17 @@ Open: nothing in signoff/pending.
 
 Margins and weaknesses found and not fixed:
 
-- The frozen top's port register skew passes by 2.5 ps (56.3 ps against 58.8 ps), and the
-  leaf delay that would widen it runs only in the ECO. The lane ECO's
+- The frozen top's port register skew passes by 2.5 ps (56.3 ps against
+  58.8 ps), and the leaf delay that would widen it runs only in the ECO. The lane ECO's
   setup slack (+9.0 ps) and the ECO'd top's (+22.9 ps) leave little room
   for a later kit change.
 - The routed repair's first session repairs on the extraction alone, so
   a net that it changes has no parasitics (found by reasoning, as in
   top-route-18).
 - The top's detailed route does not repeat byte for byte from one run to
-  the next (clean-signoff-6, 7 and 8 differ from the first detailed
-  route on), while the lane's repeats exactly (lane-repeat-1).
+  the next (clean-signoff-6 and 7, on one thread count, differ from the
+  first detailed route on), while the lane's repeats exactly
+  (lane-repeat-1).
 - The frozen flow sizes slew drivers only after an undo.
 - On the lane every incremental route tried so far (routed clock step,
   ECO sizing, ECO buffer) stopped at DRT-1231 on
