@@ -57,12 +57,13 @@ block's views after the ECO are characterized on it.
 
 The views of this hand-off are signed off in both states. They come from
 ``make signoff`` in a build folder that started empty
-(``clean-signoff-5``), where ``signoff run`` gave SIGNOFF PASS for both
-levels in both states. Setup slack at SS is +37.7 ps in the lane and
-+46.4 ps at the top, +9.0 and +32.4 ps after the update; hold, clock
-slew, port register skew and flat timing across the hierarchy pass in
-both states. The top's port register skew is 56.5 ps against 58.8 ps
-before the update and 48.1 ps after it.
+(``clean-signoff-8``), where ``signoff run`` gave SIGNOFF PASS for both
+levels in both states and the project's own checks passed in both
+states. Setup slack at SS is +37.7 ps in the lane and +40.3 ps at the
+top, +9.0 and +22.9 ps after the update; hold, clock slew, port register
+skew and flat timing across the hierarchy pass in both states. The
+top's port register skew is 56.3 ps against 58.8 ps before the update
+and 48.2 ps after it.
 
 Clocks
 ------
@@ -198,8 +199,8 @@ Known risks
 - The raised wire capacitance of the kit update took 28.7 ps of the
   lane's 37.7 ps setup slack at SS (``lane-eco-1``). A chip that adds
   load on the lane's paths, or a later kit change, has little room left.
-- The frozen top's port register skew at SS is 56.5 ps against the 58.8 ps
-  limit (``clean-signoff-5``). The chip's timing of the top's ports
+- The frozen top's port register skew at SS is 56.3 ps against the 58.8 ps
+  limit (``clean-signoff-8``). The chip's timing of the top's ports
   should use the views' own clock insertion, not an ideal clock.
 - The changed-ID credits between lane and top (eight per lane) sustain one
   ID per lane per cycle while the credit loop stays within eight cycles.
